@@ -77,9 +77,9 @@ records in the runs table.
      - serious
      - The weight phase ends after exactly 162 lane 0 entries, entries on lanes 1 to 3 during it are dropped, a
        beat whose lanes name different texels is written at lane 0's texel, every error sets a sticky status
-       bit, and a gather abort drops the gathering wave and flushes the lanes. A stray lane 0 entry in a weight
-       phase still leaves lane 0 one entry ahead, so that case is made visible and recoverable by the abort,
-       not harmless.
+       bit, and software recovers with a gather abort (R12). A surplus lane 0 entry without entries on the
+       other lanes still leaves lane 0 one entry ahead, so that case is made visible and recoverable by the
+       abort, not harmless.
      - ``stray``, with a repeated beat after completion followed by a weight phase and a beat for an inactive
        texel, and ``errors``, with a corrupted lane tag and an abort followed by normal traffic
    * - R8
@@ -100,6 +100,48 @@ records in the runs table.
        over the array are widened, and a trial IR analysis with the trial power sets a budget for each band
        before the outline is frozen.
      - trial IR run, then the static IR check of sign-off
+   * - R10
+     - ``core_rst_n`` alone is pulsed after 10 of a wave's 32 beats have transferred. L1 still owes 22 beats on
+       each lane, and the skid buffers take them once ``lat_ready`` rises. The next command's weight phase
+       counts lane 0's 22 old entries among its 162, and lane 0 stays misaligned from then on.
+     - serious
+     - From the end of a core reset until the first command transfers, every lane entry is taken and discarded
+       without being counted. The texture unit sends its first command after a core reset only once L1 has
+       delivered or cancelled every beat owed from before it.
+     - ``reset``, with the rest of a wave's beats offered between the end of the reset and the first command,
+       ``reset_post`` then exact and ``ERRORS`` unchanged by the discarded entries
+   * - R11
+     - Wave A has texels 0 to 30 active and the texture unit also sends texel 31. A completes at texel 30, so
+       the surplus beat reaches wave B's weight phase. Its lane 0 entry is counted as one of the 162 and its
+       lane 1 to 3 entries are dropped, so the phase ends one word early and lane 0 stays one entry behind.
+     - serious
+     - The weight phase takes 162 lane 0 entries plus one for each complete stray beat, one dropped entry on
+       each of lanes 1, 2 and 3. The length is decided at the port, and the last weight entry is marked as it
+       enters lane 0's buffer. The true word that follows a stray entry overwrites any slab word it wrote.
+     - ``stray``, with a surplus texel 31 beat on all four lanes directly behind A, then B with a new material
+       and C, both exact, and ``ERRORS`` up by the dropped entries
+   * - R12
+     - Idle lanes mark no wave boundary. An abort that flushes until all lanes are idle either discards the next
+       wave's entries that follow without a gap, and that wave then waits for its weights forever, or stops at
+       a short L1 miss gap and passes the rest of the aborted wave to the next one.
+     - serious
+     - ``CTRL.ABORT`` is a level. While it is 1 the command port is closed and every lane entry is discarded
+       without being counted. When it is set, every accepted wave whose gather has not completed is dropped,
+       and waves whose gather has completed deliver their results. Software clears it once L1 owes no beat, and
+       the texture unit reissues the dropped waves.
+     - ``stray``, with a stuck wave and a waiting wave of another material whose weights follow without a gap,
+       and with an abort in a gap of a wave's beats followed by the rest of them, each then exact, and
+       ``CTRL`` read back
+   * - R13
+     - After a wave of material 0, a command for material 1 is accepted and 50 of its 162 slab words are
+       written when software aborts. The next command is again for material 1, so it skips its weight phase and
+       uses the partly loaded slab.
+     - serious
+     - The first command accepted after an abort takes a weight phase whatever its material, as after a core
+       reset, and the texture unit keeps the same rule. It loads the slab that the last wave to complete its
+       gather does not use.
+     - ``stray``, with that sequence, the reissued material 1 wave exact and a later material 1 wave without
+       weights exact
    * - m1
      - At ``ROWS`` of 3 or 5, texel slots past 31 address activation words past 127 and unwritten tile words.
      - minor

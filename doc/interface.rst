@@ -79,7 +79,7 @@ A result carries the eight output channels, channel ``c`` in ``res_data[8c+7:8c]
 Wave command port
 -----------------
 
-A command names a wave of 32 texels, its material and its active mask. ``cmd_ready`` is high when the enable bit is set, the block is out of reset and a tile buffer bank is free. At most three waves are in the block at once: one gathering, one waiting and one computing. A bank is freed when its wave's layer 1 has read the last texel group.
+A command names a wave of 32 texels, its material and its active mask. ``cmd_ready`` is high when the enable bit is set, the abort bit is clear, the block is out of reset and a tile buffer bank is free. At most three waves are in the block at once: one gathering, one waiting and one computing. A bank is freed when its wave's layer 1 has read the last texel group.
 
 A wave whose mask is zero is accepted like any other. It takes its weight phase if it has one, retires without computing, frees its bank and counts as a completed wave.
 
@@ -95,12 +95,17 @@ Beats of a wave arrive after all beats of earlier waves. The tag carries no wave
 Weight phase
 ^^^^^^^^^^^^
 
-A wave has a weight phase when its material differs from that of the previous accepted command, when it is the first command after a core reset, and when it is the first wave to gather after a gather abort. The texture unit keeps the same rule. In the weight phase lane 0 carries the material's 162 slab words, in any order, and lanes 1 to 3 stay idle.
+A wave has a weight phase when its material differs from that of the previous accepted command, and when it is the first command accepted after a core reset or after ``CTRL.ABORT`` has been set. The texture unit keeps the same rule. In the weight phase lane 0 carries the material's 162 slab words, in any order, and lanes 1 to 3 stay idle.
 
-The weight phase begins when the slab that the wave will use is free, which is when the last wave using it has finished layer 3. Until then no lane is read. Once the phase has begun, lane 0 is taken at up to one entry a cycle, and the phase ends after exactly 162 lane 0 entries, whatever their tags.
+The wave starts gathering at the later of two edges, the one at which the previous wave's gather completes and the one after the edge at which its own command transfers. From that edge the block counts the phase's lane 0 entries and its stray entries on lanes 1 to 3 at the port. Entries that remain in the lane buffers after that edge count as transferred at it. Lane 0 is read once the slab that the wave will use is free, which is when the last wave using it has finished layer 3, and is then taken at up to one entry a cycle in port order.
 
-* An entry whose tag is 162 or more is dropped and counted. It still counts towards the 162.
-* An entry of lanes 1 to 3 that transfers at the port before lane 0's 162nd entry of the phase is dropped and counted. One that transfers in the same cycle or later is kept for the latent phase.
+A complete stray beat is one stray entry on each of lanes 1, 2 and 3, so the number of complete stray beats is the least of the three lanes' stray counts. The last entry of the phase is the lane 0 entry with which the phase's lane 0 count reaches 162 plus the number of complete stray beats among the entries that transferred at earlier edges. Every lane 0 entry up to and including it is a weight entry, whatever its tag.
+
+* A weight entry whose tag is 162 or more is dropped and counted. It still counts towards the phase.
+* An entry of lanes 1 to 3 that transfers at an edge before the one at which the phase's last lane 0 entry transfers is a stray entry, and is dropped and counted. One that transfers at the same edge or later is kept for the latent phase.
+* Each weight entry with a tag below 162 writes the slab word in its tag. A later entry with the same tag overwrites it, so a stray lane 0 entry that lands on a word is repaired by the true word that follows it.
+
+A surplus beat on all four lanes that reaches a weight phase is therefore absorbed. Its lane 0 entry is taken as one more weight entry and the phase grows by one entry. A surplus entry on lane 0 alone is not, and shifts lane 0 by one against the other lanes.
 
 A wave whose material equals the previous accepted command's reuses that wave's slab and has no weight phase.
 
@@ -117,12 +122,23 @@ The gather completes when every active texel has been written. A beat can be bot
 
 If every lane holds an entry at every cycle, the block may hold ``lat_ready`` low for up to ``ROWS`` cycles in a wave, to read back group 0 texels into the operand staging. This never falls after the wave's last beat.
 
-Malformed input can corrupt the wave that it lands in, and a lane 0 entry that arrives where a weight word is expected shifts lane 0 by one against the other lanes, so that the wave never completes. Every counted error sets the sticky error bit, and software recovers with a gather abort.
+Malformed input can corrupt the wave that it lands in. A surplus lane 0 entry without entries on the other lanes that arrives where a weight word is expected shifts lane 0 by one against the other lanes, so that the wave never completes. Every counted error sets the sticky error bit, and software recovers with a gather abort.
 
 Gather abort
 ^^^^^^^^^^^^
 
-Writing 1 to ``CTRL.ABORT`` drops the gathering wave and returns its tile bank. The gathering wave is the one whose entries are being taken at the lane heads. Once its last beat has been taken, an abort no longer reaches it and only flushes the lanes. After the abort the block takes and discards lane entries until the first cycle in which all four buffers are empty and no lane offers an entry. Discarded entries are not counted. The texture unit stops presenting entries before software writes the abort, drops the rest of the aborted wave, and resumes with the next wave's entries after the write has completed. A command accepted before the abort that has not started gathering stays, and gathers after the flush. The next wave to gather takes a weight phase.
+``CTRL.ABORT`` is a level. A write of ``CTRL`` takes effect at one ``core_clk`` edge, the abort edge when it sets ``ABORT`` and the release edge when it clears it. While ``ABORT`` is 1, ``cmd_ready`` is low, and every lane entry held in the buffers or offered at the port is taken and discarded. Discarded entries are not counted. An entry that transfers at the release edge or later is taken as in normal operation.
+
+At the abort edge every accepted wave whose gather has not completed by that edge is dropped. This is the gathering wave and every wave waiting to gather, including one whose command transfers at the abort edge. A dropped wave's tile bank is returned, it produces no result and it is not counted in ``WAVES``. Errors that it had counted stay counted. A wave whose gather completed at or before the abort edge keeps its bank and slab, is computed and delivers every result, also while ``ABORT`` is 1. The abort leaves the result FIFO, the array and the wave that is computing untouched.
+
+The abort also ends any weight phase in progress. A slab whose load was cut short holds no material, and the next command accepted takes a weight phase whatever its material. An abort while no wave is gathering or waiting only closes the command port and discards lane entries.
+
+The texture unit and software recover in this order.
+
+#. The texture unit stops presenting lane entries and commands, and software writes ``CTRL`` with ``ABORT`` set and ``ENABLE`` kept. An entry or a command that was offered and not taken may be withdrawn here, which is the only case in which the ports allow it.
+#. L1 delivers or cancels every beat still owed for the dropped waves. Delivered beats are discarded.
+#. Software writes ``CTRL`` with ``ABORT`` cleared and ``ENABLE`` kept.
+#. The texture unit reissues the dropped waves as new commands, the first of them with its weight slab.
 
 Result port
 -----------
@@ -146,7 +162,7 @@ The registers are reached over APB. Addresses are byte addresses and ``apb_paddr
 =========== ============== ====== =========================================================================================================
 Address     Name           Access Contents
 =========== ============== ====== =========================================================================================================
-0x000       ``CTRL``       RW     bit 0 ``ENABLE``, reset 0. Bit 1 ``ABORT``, write 1 for a gather abort, reads 0
+0x000       ``CTRL``       RW     bit 0 ``ENABLE``, reset 0. Bit 1 ``ABORT``, gather abort while 1, reset 0
 0x004       ``SHIFT``      RW     bits 4:0 layer 1 shift, 12:8 layer 2 shift, 20:16 layer 3 shift, reset 0
 0x008       ``STATUS``     W1C    bit 0 ``ERROR``, set by every counted error. Bit 1 ``CORE_RESET``, set by a core reset
 0x00C       ``WAVES``      RO     completed waves, 32 bits, wrapping
@@ -169,7 +185,9 @@ Resets
 
 Both resets are asynchronous at the pins and synchronised inside their domains by two flip-flops, so a reset reaches the logic at the second or third rising edge of its clock after the pin falls, and leaves it at the second or third rising edge after the pin rises. Both clocks must run during a reset.
 
-A core reset alone drops every wave and result in flight. It clears the tile and slab ownership, the layout table, the shifts, the enable, the status error bit and the counters, and sets ``STATUS.CORE_RESET``. ``cmd_ready``, ``lat_ready`` and ``res_valid`` fall in the cycle in which the reset reaches the logic. They stay low while it is there and rise one cycle after it leaves, so they are low at the first three rising edges of ``core_clk`` after ``core_rst_n`` rises and rise after the third or the fourth. A transfer offered in the first cycles of a reset, before it has reached the logic, may be taken, and is then dropped with the rest. In the first cycle in which a ready is high again, a transfer is taken as in normal operation. The first command after a core reset takes a weight phase. Memory contents are not cleared.
+A core reset alone drops every wave and result in flight. It clears the tile and slab ownership, the layout table, the shifts, the enable, the status error bit and the counters, and sets ``STATUS.CORE_RESET``. ``cmd_ready``, ``lat_ready`` and ``res_valid`` fall in the cycle in which the reset reaches the logic. They stay low while it is there and rise one cycle after it leaves, so they are low at the first three rising edges of ``core_clk`` after ``core_rst_n`` rises and rise after the third or the fourth. A transfer offered in the first cycles of a reset, before it has reached the logic, may be taken, and is then dropped with the rest. In the first cycle in which a ready is high again, a transfer is taken as in normal operation, except that a lane entry is then discarded as described below. Memory contents are not cleared.
+
+Lane entries that transfer after a core reset and before the edge at which the first command after it transfers are discarded and not counted. An entry that transfers at that edge or later is taken as in normal operation. The discard window lets L1 deliver the beats that it owed from before the reset, and the texture unit sends its first command after a core reset only once L1 has delivered or cancelled every one of them. Since the reset clears ``ENABLE``, software must set it again before the first command is taken. That command takes a weight phase.
 
 While the core domain is in reset, every APB access completes with ``apb_pslverr`` high and read data 0, and changes nothing. An access never waits for a core reset to end.
 

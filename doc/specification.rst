@@ -280,13 +280,19 @@ classified at the four buffer heads, according to the phase of the wave that is 
 including the cycle from which an entry on lanes 1 to 3 is kept for the latent phase, are given in NTD
 interface, section Latent return lanes.
 
-A wave has a weight phase when its material differs from that of the previous accepted command, when it is
-the first command after a core reset, and when it is the first wave to gather after a gather abort. The phase
-starts once the slab that the wave will use is free, which is when the last wave using it has finished
-layer 3. In the weight phase lane 0's head is taken alone, each entry is
-written at the slab word in its tag, and the phase ends after exactly 162 lane 0 entries. The slab that the
-wave loads is the one that the previous command's wave does not use. A wave with the same material as its
-predecessor reuses its slab.
+A wave has a weight phase when its material differs from that of the previous accepted command, and when it
+is the first command accepted after a core reset or after a gather abort. Lane 0 is read once the slab that the
+wave will use is free, which is when the last wave using it has finished layer 3. In the weight phase lane 0's
+head is taken alone and each entry is written at the slab word in its tag. The slab that the wave loads is the
+one that the previous command's wave does not use, and after an abort the one that the last wave to complete
+its gather does not use. A wave with the same material as its predecessor reuses its slab.
+
+The phase length is decided at the port, where ``ntd_lat_in`` counts lane 0 entries and stray entries on lanes 1
+to 3 from the edge at which the wave starts gathering. The phase takes 162 lane 0 entries plus one for each
+complete stray beat, which is a stray entry on each of lanes 1, 2 and 3, so a surplus beat on all four lanes
+that runs into the phase leaves the lanes aligned. The lane 0 entry that ends the phase is marked as it enters
+its buffer, and the gather ends the phase when it takes the marked entry, so the gather keeps no count of
+its own.
 
 In the latent phase a beat is taken when all four heads hold an entry. Its texel is lane 0's. The beat passes
 the rotation stage and the select stage with its wave slot, so beats of consecutive waves can follow each
@@ -311,15 +317,22 @@ after its wave's gather has completed is taken as the next wave's. The following
 * a latent beat for a texel outside the active mask, which is dropped,
 * a second latent beat for a texel, which overwrites the first.
 
-Because the weight phase ends by count and stray entries on lanes 1 to 3 are dropped, the lanes can only
-lose alignment through lane 0. A stray lane 0 entry that lands in a weight phase is taken as a weight, so the
-last true weight spills into the latent phase and lane 0 then runs one entry ahead of the other lanes. The
-beats that follow pair different texels and are counted, and the wave never completes.
+Because the weight phase grows by one entry for each complete stray beat and stray entries on lanes 1 to 3
+are dropped, the lanes can only lose alignment through a surplus entry on lane 0 alone. Such an entry that
+lands in a weight phase is taken as a weight, so the last true weight spills into the latent phase and lane 0
+then runs one entry ahead of the other lanes. The beats that follow pair different texels and are counted,
+and the wave never completes.
 
-Software recovers with a gather abort (``CTRL.ABORT``). The abort drops the gathering wave and returns its
-tile bank. The block then takes and discards lane entries, uncounted, until all four buffers are empty and no
-lane offers an entry. The next wave to gather takes a weight phase, so the slab that the stray entry may have
-corrupted is loaded again.
+Software recovers with a gather abort. ``CTRL.ABORT`` is a level, and idle lanes are not used to find a wave
+boundary, since the next wave's entries can follow without a gap and a short L1 miss can open a gap inside a
+wave. While ``ABORT`` is 1 the command port is closed and every lane entry is taken and discarded, uncounted.
+When it is set, every accepted wave whose gather has not completed is dropped and its tile bank returned. Waves
+whose gather has completed are computed and deliver their results. The first command after the abort takes a
+weight phase, so a slab that was partly loaded or corrupted by a stray entry is loaded again, and the texture
+unit reissues the dropped waves once ``ABORT`` is cleared.
+
+After a core reset the lanes discard in the same way until the first command transfers, so beats that L1 still
+owed from before the reset never reach a weight phase.
 
 Crossbar
 ^^^^^^^^
@@ -415,7 +428,7 @@ the shifts, the enable, the error status and the counters, and sets ``STATUS.COR
 even a reset shorter than an ``apb_clk`` period. ``cmd_ready``, ``lat_ready`` and ``res_valid`` are gated by the
 synchronized reset at the port, so they fall in the cycle in which the reset reaches the logic and no port
 accepts a transfer while the logic behind it is in reset. They stay low until three cycles after
-``core_rst_n`` rises.
+``core_rst_n`` rises. Lane entries are then discarded until the first command transfers.
 
 An APB reset alone returns both sides of the crossing to idle, with ``apb_pready`` low while it lasts. A write
 whose request had already reached the core side completes, and any other access in progress is lost.

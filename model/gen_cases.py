@@ -20,6 +20,7 @@ from ntd_model import (
     RECORD_DIGITS,
     SLAB_WORDS,
     TEXELS,
+    Abort,
     ModelError,
     accumulate,
     build_slab,
@@ -104,8 +105,8 @@ class Case:
         self.commands = []
         self.records = []
         self.weighted_commands = set()
-        self.abort_after = None
-        self.aborted_command = None
+        self.abort = None
+        self.aborted_commands = set()
 
     def config_writes(self):
         shift_word = self.shifts[0] | (self.shifts[1] << 8) | (self.shifts[2] << 16)
@@ -121,8 +122,10 @@ class Case:
             self.slabs[material] = make_network(self.generator, self.shifts)
         return self.slabs[material]
 
-    def command(self, material, mask):
-        self.commands.append((self.wave_ids[len(self.commands)], material, mask))
+    def command(self, material, mask, wave_id=None):
+        if wave_id is None:
+            wave_id = self.wave_ids[len(self.commands)]
+        self.commands.append((wave_id, material, mask))
         return len(self.commands) - 1
 
     def shuffled(self, texels):
@@ -141,10 +144,10 @@ class Case:
 
     # records
 
-    def weight_records(self, material, bad_tag_at=None, stray_at=None):
+    def weight_records(self, material, bad_tag_at=None, stray_at=None, count=SLAB_WORDS):
         self.weighted_commands.add(len(self.commands) - 1)
         slab = self.slab(material)
-        for position, address in enumerate(self.shuffled(range(SLAB_WORDS))):
+        for position, address in enumerate(self.shuffled(range(SLAB_WORDS))[:count]):
             tags = [address, 0, 0, 0]
             data = [slab[address], 0, 0, 0]
             lane_valid = 1
@@ -167,8 +170,8 @@ class Case:
         for texel in texels:
             self.latent_record(texel)
 
-    def wave(self, material, mask, texels=None, weights=True):
-        index = self.command(material, mask)
+    def wave(self, material, mask, texels=None, weights=True, wave_id=None):
+        index = self.command(material, mask, wave_id)
         if weights:
             self.weight_records(material)
         self.latent_records(self.shuffled(self.active(mask)) if texels is None else texels)
@@ -176,10 +179,20 @@ class Case:
 
     # model and files
 
+    def gather_abort(self, aborted_commands):
+        """Abort after the last record so far. Later commands wait until the abort is released."""
+        self.aborted_commands = set(aborted_commands)
+        self.abort = Abort(after_record=len(self.records) - 1, discarded=0,
+                           first_held_command=max(aborted_commands) + 1)
+
+    def discarded_records(self, texels):
+        self.latent_records(texels)
+        self.abort.discarded += len(texels)
+
     def run(self):
-        model = replay(self.config_writes(), self.commands, self.records, self.abort_after)
+        model = replay(self.config_writes(), self.commands, self.records, self.abort)
         for wave in model.waves:
-            expected_abort = wave.index == self.aborted_command
+            expected_abort = wave.index in self.aborted_commands
             if wave.aborted != expected_abort or wave.complete == expected_abort:
                 raise ModelError(f"{self.name}: wave {wave.index} ends complete={wave.complete} aborted={wave.aborted}")
             if wave.weight_phase != (wave.index in self.weighted_commands):
@@ -192,7 +205,7 @@ class Case:
         model = self.run()
         config = self.config_writes()
         base = os.path.join(directory, self.name)
-        write_hex(base + ".meta.hex", META_DIGITS, case_meta(model, len(config), len(self.records), self.abort_after))
+        write_hex(base + ".meta.hex", META_DIGITS, case_meta(model, len(config), len(self.records), self.abort))
         write_hex(base + ".cfg.hex", CONFIG_DIGITS, [(address << 32) | data for address, data in config])
         write_hex(base + ".cmd.hex", COMMAND_DIGITS, [(w << 35) | (m << 32) | mask for w, m, mask in self.commands])
         write_hex(base + ".lat.hex", RECORD_DIGITS, [encode_record(*record) for record in self.records])
@@ -289,11 +302,16 @@ def errors():
 
 def stray():
     case = Case("stray", 105)
-    case.wave(0, 0x0000000F)
+
+    # surplus beat on all four lanes, with a lane 0 tag past the slab
+    case.wave(0, FULL_MASK >> 1)
+    case.latent_record(TEXELS - 1)
+    case.wave(1, FULL_MASK)
+
+    # repeated beat whose lane 0 entry writes a slab word before the true word
+    case.wave(5, 0x0000000F)
     case.latent_record(3)
-    case.aborted_command = case.wave(1, FULL_MASK)
-    case.abort_after = len(case.records) - 1
-    case.wave(5, FULL_MASK)
+    case.wave(2, FULL_MASK)
     return case
 
 
@@ -325,14 +343,46 @@ def reset_post():
     return case
 
 
-def abort_post():
-    case = Case("abort_post", 110)
-    case.wave(5, FULL_MASK)
-    case.wave(7, FULL_MASK)
+def abort_gather():
+    case = Case("abort_gather", 110)
+
+    # the first wave loses one beat, the second's weights queue behind its beats
+    lost = case.generator.randrange(TEXELS)
+    first = case.wave(3, FULL_MASK, case.shuffled(t for t in range(TEXELS) if t != lost))
+    second = case.command(4, FULL_MASK)
+    case.weight_records(4)
+    case.gather_abort([first, second])
+
+    # both reissued under their own wave IDs
+    case.wave(3, FULL_MASK, wave_id=case.commands[first][0])
+    case.wave(4, FULL_MASK, wave_id=case.commands[second][0])
     return case
 
 
-CASES = (workload, turnaround, masks, errors, stray, backpressure, lanes, reset_pre, reset_post, abort_post)
+def abort_gap():
+    case = Case("abort_gap", 111)
+    texels = case.shuffled(range(TEXELS))
+    aborted = case.wave(6, FULL_MASK, texels[:12])
+    case.gather_abort([aborted])
+    case.discarded_records(texels[12:])
+    case.wave(6, FULL_MASK)
+    case.wave(6, FULL_MASK, weights=False)
+    return case
+
+
+def abort_slab():
+    case = Case("abort_slab", 112)
+    case.wave(0, FULL_MASK)
+    cut = case.command(1, FULL_MASK)
+    case.weight_records(1, count=50)
+    case.gather_abort([cut])
+    case.wave(1, FULL_MASK)
+    case.wave(1, FULL_MASK, weights=False)
+    return case
+
+
+CASES = (workload, turnaround, masks, errors, stray, backpressure, lanes, reset_pre, reset_post, abort_gather, abort_gap,
+         abort_slab)
 
 
 def main(arguments):

@@ -215,6 +215,7 @@ class Wave:
     weight_phase: bool
     slab: list = None
     weights_taken: int = 0
+    stray_entries: list = field(default_factory=lambda: [0] * (LANES - 1))
     tile: dict = field(default_factory=dict)
     started: bool = False
     complete: bool = False
@@ -228,8 +229,12 @@ class Wave:
     def active_texels(self):
         return [t for t in range(TEXELS) if self.active(t)]
 
+    def weight_entries(self):
+        """Lane 0 entries of the weight phase, which grows by one for each complete stray beat."""
+        return SLAB_WORDS + min(self.stray_entries)
+
     def in_weight_phase(self):
-        return self.weight_phase and self.weights_taken < SLAB_WORDS
+        return self.weight_phase and self.weights_taken < self.weight_entries()
 
     def gathered(self):
         return all(t in self.tile for t in self.active_texels())
@@ -253,11 +258,12 @@ class NtdModel:
         self.errors = 0
         self.error_status = False
         self.core_reset_status = True
+        self.abort_level = False
+        self.discarding = True
         self.lanes = [deque() for _ in range(LANES)]
         self.waiting = deque()
         self.gathering = None
         self.previous_material = None
-        self.weight_after_abort = False
         self.loaded_slab = None
 
     # registers
@@ -267,7 +273,8 @@ class NtdModel:
         address &= 0xFFC
         if address == ADDRESS_CTRL:
             self.enable = bool(data & 1)
-            if data & 2:
+            self.abort_level = bool(data & 2)
+            if self.abort_level:
                 self.abort()
             return True
         if address == ADDRESS_SHIFT:
@@ -287,6 +294,9 @@ class NtdModel:
             return True
         return False
 
+    def read_control(self):
+        return int(self.enable) | (int(self.abort_level) << 1)
+
     def read_counters(self):
         return {
             "waves": self.completed_waves & WORD_MASK,
@@ -303,6 +313,9 @@ class NtdModel:
     def command(self, wave_id, material, mask):
         if not self.enable:
             raise ModelError("command offered while CTRL.ENABLE is clear")
+        if self.abort_level:
+            raise ModelError("command offered while CTRL.ABORT is set")
+        self.discarding = False
         weight_phase = self.previous_material is None or material != self.previous_material
         self.previous_material = material
         wave = Wave(
@@ -322,22 +335,23 @@ class NtdModel:
     # latent return lanes
 
     def push_record(self, record, lane_valid, tags, data):
+        # entries owed from before a core reset, or delivered during an abort, are discarded uncounted
+        if self.discarding or self.abort_level:
+            return
         for l in range(LANES):
             if (lane_valid >> l) & 1:
                 self.lanes[l].append(Entry(record, tags[l], data[l]))
         self.advance()
 
     def abort(self):
-        # A wave that has not taken an entry at the lane heads has not started gathering, so it stays.
-        wave = self.gathering
-        if wave is not None and wave.started:
+        for wave in ([self.gathering] if self.gathering else []) + list(self.waiting):
             wave.aborted = True
-            self.gathering = None
+        self.gathering = None
+        self.waiting.clear()
         for lane in self.lanes:
             lane.clear()
-        self.weight_after_abort = True
-        if self.gathering is not None:
-            self.gathering.weight_phase = True
+        self.previous_material = None
+        self.loaded_slab = None
 
     # gather sequence
 
@@ -346,7 +360,7 @@ class NtdModel:
             if self.gathering is None:
                 if not self.waiting:
                     return
-                self.start_gather(self.waiting.popleft())
+                self.gathering = self.waiting.popleft()
             wave = self.gathering
             if wave.in_weight_phase():
                 if not self.take_weights(wave):
@@ -358,14 +372,8 @@ class NtdModel:
             else:
                 return
 
-    def start_gather(self, wave):
-        if self.weight_after_abort:
-            wave.weight_phase = True
-        self.gathering = wave
-
     def begin(self, wave):
         wave.started = True
-        self.weight_after_abort = False
         if wave.weight_phase:
             wave.slab = [None] * SLAB_WORDS
             self.loaded_slab = wave.slab
@@ -380,21 +388,26 @@ class NtdModel:
 
     def take_weights(self, wave):
         lane0 = self.lanes[0]
-        remaining = SLAB_WORDS - wave.weights_taken
-        last_record = lane0[remaining - 1].record if len(lane0) >= remaining else None
         progress = False
 
         # stray lanes
-        # Records transfer in order, so an entry of a record before the one holding lane 0's 162nd entry
-        # transferred before that entry and is dropped.
-        for lane in self.lanes[1:]:
-            while lane and (last_record is None or lane[0].record < last_record):
-                self.note_taken(wave, lane.popleft())
-                self.count_error()
-                progress = True
+        # Records transfer in order, so an entry of a record before the one holding the phase's last lane 0
+        # entry transferred before it and is dropped. Each drop can lengthen the phase, so repeat until none.
+        dropped = True
+        while dropped:
+            dropped = False
+            remaining = wave.weight_entries() - wave.weights_taken
+            last_record = lane0[remaining - 1].record if len(lane0) >= remaining else None
+            for index, lane in enumerate(self.lanes[1:]):
+                while lane and (last_record is None or lane[0].record < last_record):
+                    self.note_taken(wave, lane.popleft())
+                    self.count_error()
+                    wave.stray_entries[index] += 1
+                    dropped = True
+            progress = progress or dropped
 
         # slab words
-        while lane0 and wave.weights_taken < SLAB_WORDS:
+        while lane0 and wave.weights_taken < wave.weight_entries():
             entry = lane0.popleft()
             self.note_taken(wave, entry)
             wave.weights_taken += 1
@@ -456,18 +469,34 @@ def split_record(value):
     return lane_valid, tags, data
 
 
-def replay(config, commands, records, abort_after=None):
-    """Run configuration writes, commands and records through a fresh model, with an optional gather abort."""
+@dataclass
+class Abort:
+    """A gather abort written after record after_record, held while the next discarded records are offered."""
+    after_record: int
+    discarded: int
+    first_held_command: int
+
+
+def replay(config, commands, records, abort=None):
+    """Run configuration writes, commands and records through a fresh model, with an optional gather abort.
+
+    Commands from abort.first_held_command on are issued once the abort has been released.
+    """
     model = NtdModel()
     for address, data in config:
         if not model.write_register(address, data):
             raise ModelError(f"configuration write to unmapped address {address:#05x}")
-    for wave_id, material, mask in commands:
+    held = len(commands) if abort is None else abort.first_held_command
+    for wave_id, material, mask in commands[:held]:
         model.command(wave_id, material, mask)
     for index, (lane_valid, tags, data) in enumerate(records):
         model.push_record(index, lane_valid, tags, data)
-        if index == abort_after:
-            model.abort()
+        if abort is not None and index == abort.after_record:
+            model.write_register(ADDRESS_CTRL, model.read_control() | 2)
+        if abort is not None and index == abort.after_record + abort.discarded:
+            model.write_register(ADDRESS_CTRL, model.read_control() & ~2)
+            for wave_id, material, mask in commands[held:]:
+                model.command(wave_id, material, mask)
     return model
 
 
@@ -476,7 +505,7 @@ def encode_result(result):
     return (check << 75) | (result.tag << 64) | (result.data or 0)
 
 
-def case_meta(model, config_count, record_count, abort_after=None):
+def case_meta(model, config_count, record_count, abort=None):
     meta = [0] * META_FIRST_RECORD + [META_UNUSED] * (META_WEIGHT_PHASE - META_FIRST_RECORD)
     meta += [0] * (META_WORDS - META_WEIGHT_PHASE)
     counters = model.read_counters()
@@ -491,7 +520,7 @@ def case_meta(model, config_count, record_count, abort_after=None):
     ]
     aborted = [wave.index for wave in model.waves if wave.aborted]
     if aborted:
-        meta[7:10] = [len(aborted), aborted[0], abort_after]
+        meta[7:11] = [len(aborted), aborted[0], abort.after_record, abort.discarded]
     for wave in model.waves:
         if wave.first_record is not None:
             meta[META_FIRST_RECORD + wave.index] = wave.first_record
@@ -514,8 +543,13 @@ def run_case(directory, name):
     config = [(value >> 32, value & WORD_MASK) for value in config]
     commands = [(value >> 35, (value >> 32) & 7, value & WORD_MASK) for value in commands]
     records = [split_record(value) for value in records]
-    abort_after = meta[9] if meta[7] else None
-    return replay(config, commands, records, abort_after)
+    return replay(config, commands, records, meta_abort(meta))
+
+
+def meta_abort(meta):
+    if meta[7] == 0:
+        return None
+    return Abort(after_record=meta[9], discarded=meta[10], first_held_command=meta[8] + meta[7])
 
 
 def check_case(directory, name):
@@ -524,9 +558,8 @@ def check_case(directory, name):
     meta = read_hex(base + ".meta.hex", META_DIGITS)
     expected = read_hex(base + ".exp.hex", EXPECTED_DIGITS)
     model = run_case(directory, name)
-    abort_after = meta[9] if meta[7] else None
     differences = []
-    for index, (file_word, model_word) in enumerate(zip(meta, case_meta(model, meta[0], meta[2], abort_after))):
+    for index, (file_word, model_word) in enumerate(zip(meta, case_meta(model, meta[0], meta[2], meta_abort(meta)))):
         if file_word != model_word:
             differences.append(f"{name}.meta.hex word {index}: file {file_word:#x}, model {model_word:#x}")
     results = [encode_result(result) for result in model.results]

@@ -214,42 +214,120 @@ class Sequence(unittest.TestCase):
         self.assertIs(following.slab, model.waves[1].slab)
         self.assertEqual(model.read_counters(), {"waves": 3, "texels": 2, "errors": 0})
 
-    def test_repeated_beat_after_completion_hangs_next_wave(self):
+    def test_surplus_beat_lengthens_weight_phase(self):
+        stream = Stream()
+        stream.model.command(1, 0, 0x7FFFFFFF)
+        stream.weights()
+        stream.beats(range(31))
+        stream.beats([31])
+        following = stream.model.command(2, 1, 0xFFFFFFFF)
+        stream.weights()
+        stream.beats(range(32))
+        model = stream.model
+
+        # lane 0's tag 248 is dropped as a weight, lanes 1 to 3 as strays, and the phase takes 163 entries
+        self.assertTrue(following.complete)
+        self.assertEqual(following.weights_taken, ntd.SLAB_WORDS + 1)
+        self.assertEqual(following.slab, stream.slab)
+        self.assertEqual(model.errors, 4)
+        self.assertEqual(model.read_counters()["waves"], 2)
+
+    def test_stray_slab_word_repaired(self):
         stream = Stream()
         stream.model.command(1, 0, 0xF)
         stream.weights()
         stream.beats([0, 1, 2, 3, 3])
+        following = stream.model.command(2, 1, 0xFFFFFFFF)
+        stream.weights()
+        stream.beats(range(32))
+
+        # the repeated beat's lane 0 entry wrote slab word 24, which the true word 24 overwrote
+        self.assertTrue(following.complete)
+        self.assertEqual(following.slab, stream.slab)
+        self.assertEqual(stream.model.errors, 3)
+
+    def test_surplus_lane0_alone_still_hangs(self):
+        stream = Stream()
+        stream.model.command(1, 0, 0xF)
+        stream.weights()
+        stream.beats([0, 1, 2, 3])
+        stream.push(weight_beat(3 << 3, 0))
         hung = stream.model.command(2, 1, 0xFFFFFFFF)
         stream.weights()
         stream.beats(range(32))
         self.assertFalse(hung.complete)
 
-        # three stray lanes, 32 mismatched beats, and texel 20 (from weight tag 161) written twice
-        self.assertEqual(stream.model.errors, 3 + 32 + 1)
+    def test_core_reset_discards_until_first_command(self):
+        stream = Stream()
+        stream.model.command(1, 0, 0xFFFFFFFF)
+        stream.weights()
+        stream.beats(range(10))
+        stream.model.core_reset()
+        stream.model.write_register(ntd.ADDRESS_SHIFT, 0x010101)
+        stream.model.write_register(ntd.ADDRESS_CTRL, 1)
+        stream.beats(range(10, 32))
+        model = stream.model
+        self.assertFalse(any(model.lanes))
+        self.assertEqual(model.errors, 0)
 
-        stream.model.write_register(ntd.ADDRESS_CTRL, 3)
-        self.assertTrue(hung.aborted)
-        self.assertFalse(any(stream.model.lanes))
-        following = stream.model.command(3, 1, 0x1)
+        following = model.command(2, 0, 0x3)
         self.assertTrue(following.weight_phase)
         stream.weights()
-        stream.beats([0])
+        stream.beats([1, 0])
         self.assertTrue(following.complete)
-        self.assertEqual(stream.model.read_counters()["waves"], 2)
+        self.assertEqual(model.read_counters(), {"waves": 1, "texels": 2, "errors": 0})
 
-    def test_abort_before_first_entry_keeps_wave(self):
+    def test_abort_drops_every_incomplete_wave(self):
         stream = Stream()
         stream.model.command(1, 0, 0x1)
         stream.weights()
         stream.beats([0])
-        waiting = stream.model.command(2, 0, 0x1)
-        self.assertFalse(waiting.weight_phase)
-        stream.model.write_register(ntd.ADDRESS_CTRL, 3)
-        self.assertFalse(waiting.aborted)
-        self.assertTrue(waiting.weight_phase)
+        stuck = stream.model.command(2, 0, 0x3)
+        waiting = stream.model.command(3, 1, 0x1)
+        stream.beats([0])
+        stream.weights()
+        model = stream.model
+
+        model.write_register(ntd.ADDRESS_CTRL, 3)
+        self.assertEqual(model.read_control(), 3)
+        self.assertTrue(stuck.aborted and waiting.aborted)
+        self.assertTrue(model.waves[0].complete)
+        with self.assertRaises(ntd.ModelError):
+            model.command(4, 1, 0x1)
+
+        # entries offered while the abort is set are discarded uncounted
+        stream.beats([1, 2])
+        self.assertFalse(any(model.lanes))
+        model.write_register(ntd.ADDRESS_CTRL, 1)
+        reissued = model.command(3, 1, 0x1)
+        self.assertTrue(reissued.weight_phase)
         stream.weights()
         stream.beats([0])
-        self.assertTrue(waiting.complete)
+        self.assertTrue(reissued.complete)
+        self.assertEqual(model.read_counters(), {"waves": 2, "texels": 2, "errors": 0})
+
+    def test_abort_in_weight_phase_forces_full_load(self):
+        stream = Stream()
+        stream.model.command(1, 0, 0x1)
+        stream.weights()
+        stream.beats([0])
+        cut = stream.model.command(2, 1, 0x1)
+        for address in range(50):
+            stream.push(weight_beat(address, stream.slab[address]))
+        model = stream.model
+        model.write_register(ntd.ADDRESS_CTRL, 3)
+        model.write_register(ntd.ADDRESS_CTRL, 1)
+        self.assertTrue(cut.aborted)
+
+        again = model.command(3, 1, 0x1)
+        stream.weights()
+        stream.beats([0])
+        reuse = model.command(4, 1, 0x1)
+        stream.beats([0])
+        self.assertTrue(again.weight_phase)
+        self.assertFalse(reuse.weight_phase)
+        self.assertIs(reuse.slab, again.slab)
+        self.assertTrue(reuse.complete)
 
     def test_command_needs_enable(self):
         model = ntd.NtdModel()

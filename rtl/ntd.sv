@@ -63,7 +63,7 @@ module ntd #(
   logic        cfg_enable;
   logic [14:0] cfg_shifts;
   logic [79:0] layout_selects;
-  logic        abort_pulse;
+  logic        cfg_abort;
   logic        event_wave_done;
   logic        event_texel_sent;
   logic [2:0]  event_errors;
@@ -73,9 +73,10 @@ module ntd #(
   // lane heads
   logic [3:0]   pop;
   logic         weight_start;
-  logic         weight_phase;
+  logic         discard;
   logic [3:0]   head_valid;
   logic [3:1]   head_keep;
+  logic         head_last;
   logic [511:0] head_data;
   logic [31:0]  head_tag;
   logic [63:0]  head_age;
@@ -103,9 +104,6 @@ module ntd #(
   logic [1:0]  complete_slot;
   logic        complete_empty;
   logic [15:0] complete_age;
-  logic        drop;
-  logic        requeue;
-  logic [1:0]  drop_slot;
   logic        next_valid;
   logic [1:0]  next_slot;
   logic        next_bank;
@@ -262,7 +260,7 @@ module ntd #(
     .cfg_shifts        (cfg_shifts),
     .layout_material   (layout_material),
     .layout_selects    (layout_selects),
-    .abort_pulse       (abort_pulse),
+    .cfg_abort         (cfg_abort),
     .event_wave_done   (event_wave_done),
     .event_texel_sent  (event_texel_sent),
     .event_errors      (event_errors),
@@ -285,9 +283,10 @@ module ntd #(
     .lat_tag      (lat_tag),
     .pop          (pop),
     .weight_start (weight_start),
-    .weight_phase (weight_phase),
+    .discard      (discard),
     .head_valid   (head_valid),
     .head_keep    (head_keep),
+    .head_last    (head_last),
     .head_data    (head_data),
     .head_tag     (head_tag),
     .head_age     (head_age)
@@ -298,17 +297,17 @@ module ntd #(
   ) u_gather (
     .clk                    (core_clk),
     .core_rst               (core_rst),
-    .abort                  (abort_pulse),
+    .abort                  (cfg_abort),
+    .discard                (discard),
     .errors                 (event_errors),
-    .lat_valid              (lat_valid),
     .head_valid             (head_valid),
     .head_keep              (head_keep),
+    .head_last              (head_last),
     .head_data              (head_data),
     .head_tag               (head_tag),
     .head_age               (head_age),
     .pop                    (pop),
     .weight_start           (weight_start),
-    .weight_phase           (weight_phase),
     .accept                 (accept),
     .accept_bank            (accept_bank),
     .copy_layout            (copy_layout),
@@ -332,9 +331,6 @@ module ntd #(
     .complete_slot          (complete_slot),
     .complete_empty         (complete_empty),
     .complete_age           (complete_age),
-    .drop                   (drop),
-    .requeue                (requeue),
-    .drop_slot              (drop_slot),
     .next_valid             (next_valid),
     .next_slot              (next_slot),
     .next_bank              (next_bank),
@@ -378,6 +374,7 @@ module ntd #(
     .clk                    (core_clk),
     .core_rst               (core_rst),
     .cfg_enable             (cfg_enable),
+    .abort                  (cfg_abort),
     .cmd_valid              (cmd_valid),
     .cmd_ready              (cmd_ready),
     .cmd_wave_id            (cmd_wave_id),
@@ -403,9 +400,6 @@ module ntd #(
     .complete_slot          (complete_slot),
     .complete_empty         (complete_empty),
     .complete_age           (complete_age),
-    .drop                   (drop),
-    .requeue                (requeue),
-    .drop_slot              (drop_slot),
     .next_valid             (next_valid),
     .next_slot              (next_slot),
     .next_bank              (next_bank),

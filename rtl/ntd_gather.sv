@@ -4,17 +4,17 @@ module ntd_gather #(
   input  logic         clk,
   input  logic         core_rst,
   input  logic         abort,
+  output logic         discard,
   output logic [2:0]   errors,
 
-  input  logic [3:0]   lat_valid,
   input  logic [3:0]   head_valid,
   input  logic [3:1]   head_keep,
+  input  logic         head_last,
   input  logic [511:0] head_data,
   input  logic [31:0]  head_tag,
   input  logic [63:0]  head_age,
   output logic [3:0]   pop,
   output logic         weight_start,
-  output logic         weight_phase,
 
   input  logic         accept,
   input  logic         accept_bank,
@@ -40,9 +40,6 @@ module ntd_gather #(
   output logic [1:0]   complete_slot,
   output logic         complete_empty,
   output logic [15:0]  complete_age,
-  output logic         drop,
-  output logic         requeue,
-  output logic [1:0]   drop_slot,
 
   input  logic         next_valid,
   input  logic [1:0]   next_slot,
@@ -109,13 +106,10 @@ module ntd_gather #(
   logic        weights_q;
   logic        weights_run_q;
   logic        slab_q;
-  logic [7:0]  weight_count_q;
   logic [31:0] gathered_q;
-  logic        flush_q;
-  logic        abort_weights_q;
+  logic        after_reset_q;
   logic        last_slab_q;
   logic        before_slab_q;
-  logic        taken_q;
 
   // wave slot registers
   logic [79:0] slot_selects_q [3];
@@ -220,15 +214,28 @@ module ntd_gather #(
   assign covers = (missing == 32'd0) | (at_most_one(missing) & (missing_texel == texel));
   assign weight_bad = (head_tag[7:0] >= SLAB_WORDS);
 
-  assign latent_take = ~flush_q & ~abort & active_q & ~weights_q & beat_ready & ~readback_block;
-  assign weight_take = ~flush_q & ~abort & active_q & weights_q & weights_run_q & head_valid[0];
-  assign weight_last = weight_take & (weight_count_q == SLAB_WORDS - 8'd1);
-  assign empty_done = ~flush_q & ~abort & active_q & ~weights_q & (mask_q == 32'd0);
+  // lane discard
+  // Lane entries are discarded from a core reset until the first command
+  // transfers, so that beats owed from before the reset reach no wave, and
+  // while the abort is held.
+  assign discard = after_reset_q | abort;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      after_reset_q <= 1'b1;
+    else if (accept)
+      after_reset_q <= 1'b0;
+  end
+
+  assign latent_take = ~after_reset_q & ~abort & active_q & ~weights_q & beat_ready & ~readback_block;
+  assign weight_take = ~after_reset_q & ~abort & active_q & weights_q & weights_run_q & head_valid[0];
+  assign weight_last = weight_take & head_last;
+  assign empty_done = ~after_reset_q & ~abort & active_q & ~weights_q & (mask_q == 32'd0);
   assign complete_now = (latent_take & texel_active & covers) | (weight_last & (mask_q == 32'd0)) | empty_done;
 
   // lane pops
   always_comb begin
-    if (flush_q) begin
+    if (discard) begin
       pop = head_valid;
     end else begin
       pop[0] = latent_take | weight_take;
@@ -239,7 +246,7 @@ module ntd_gather #(
   // counted errors
   always_comb begin
     error_count = '0;
-    if (!flush_q) begin
+    if (!discard) begin
       error_count = {2'd0, stray[1]} + {2'd0, stray[2]} + {2'd0, stray[3]};
       if (weight_take && weight_bad)
         error_count = error_count + 3'd1;
@@ -260,36 +267,32 @@ module ntd_gather #(
   // next wave to gather
   // The next wave starts in the edge that completes the current one, so beats
   // of consecutive waves follow each other without a gap.
-  assign start = (~active_q | complete_now) & candidate_valid & ~flush_q & ~abort;
-  assign start_weights = candidate_new_material | abort_weights_q;
+  assign start = (~active_q | complete_now) & candidate_valid & ~after_reset_q & ~abort;
+  assign start_weights = candidate_new_material;
   assign start_slab = start_weights ? ~last_slab_q : last_slab_q;
   assign weight_start = start & start_weights;
-  assign weight_phase = active_q & weights_q;
 
+  // An aborted wave gives the slab choice back to the last wave that
+  // completed its gather, so the next load goes to the slab that the aborted
+  // wave may have partly loaded and not to one that a kept wave still uses.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       active_q <= 1'b0;
       weights_q <= 1'b0;
       weights_run_q <= 1'b0;
-      flush_q <= 1'b0;
-      abort_weights_q <= 1'b0;
       last_slab_q <= 1'b0;
+      before_slab_q <= 1'b0;
     end else if (abort) begin
       active_q <= 1'b0;
       weights_q <= 1'b0;
       weights_run_q <= 1'b0;
-      flush_q <= 1'b1;
-      abort_weights_q <= 1'b1;
-      if (active_q && !taken_q)
+      if (active_q)
         last_slab_q <= before_slab_q;
     end else begin
-      if (flush_q && head_valid == 4'd0 && lat_valid == 4'd0)
-        flush_q <= 1'b0;
       if (start) begin
         active_q <= 1'b1;
         weights_q <= start_weights;
         weights_run_q <= 1'b0;
-        abort_weights_q <= 1'b0;
         last_slab_q <= start_slab;
         before_slab_q <= last_slab_q;
       end else begin
@@ -312,22 +315,6 @@ module ntd_gather #(
     end
   end
 
-  // A wave that has not taken an entry at the lane heads has not started
-  // gathering. An abort returns it to the queue instead of dropping it.
-  always_ff @(posedge clk) begin
-    if (start)
-      taken_q <= 1'b0;
-    else if (active_q && !flush_q && pop != 4'd0)
-      taken_q <= 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (start)
-      weight_count_q <= '0;
-    else if (weight_take)
-      weight_count_q <= weight_count_q + 8'd1;
-  end
-
   always_ff @(posedge clk) begin
     if (start)
       gathered_q <= '0;
@@ -343,13 +330,9 @@ module ntd_gather #(
     if (core_rst) begin
       complete <= 1'b0;
       weights_done <= 1'b0;
-      drop <= 1'b0;
-      requeue <= 1'b0;
     end else begin
       complete <= complete_now;
       weights_done <= weight_last;
-      drop <= abort & active_q & taken_q;
-      requeue <= abort & active_q & ~taken_q;
     end
   end
 
@@ -360,7 +343,6 @@ module ntd_gather #(
     youngest23_q <= youngest23;
     complete_age <= (youngest01_q < youngest23_q) ? youngest01_q : youngest23_q;
     weights_done_slot <= slot_q;
-    drop_slot <= slot_q;
   end
 
   // wave slot registers
@@ -410,7 +392,7 @@ module ntd_gather #(
     if (core_rst)
       select_valid_q <= 1'b0;
     else
-      select_valid_q <= rotate_valid_q & ~abort;
+      select_valid_q <= rotate_valid_q;
   end
 
   always_ff @(posedge clk) begin
@@ -484,7 +466,7 @@ module ntd_gather #(
     logic readback_here;
     logic load_here;
 
-    assign write_here = rotate_valid_q & ~abort & (rotate_bank_q == 1'(b));
+    assign write_here = rotate_valid_q & (rotate_bank_q == 1'(b));
     assign readback_here = readback_issue & (next_bank == 1'(b));
     assign load_here = load_valid & (load_bank == 1'(b));
 

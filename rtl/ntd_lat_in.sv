@@ -7,9 +7,10 @@ module ntd_lat_in (
   input  logic [31:0]  lat_tag,
   input  logic [3:0]   pop,
   input  logic         weight_start,
-  input  logic         weight_phase,
+  input  logic         discard,
   output logic [3:0]   head_valid,
   output logic [3:1]   head_keep,
+  output logic         head_last,
   output logic [511:0] head_data,
   output logic [31:0]  head_tag,
   output logic [63:0]  head_age
@@ -23,9 +24,14 @@ module ntd_lat_in (
   logic [3:0]   tail_valid_q;
   logic [3:0]   head_valid_next;
   logic [3:0]   tail_valid_next;
-  logic [7:0]   lane0_received_q;
-  logic [1:0]   lane0_count_next;
+  logic [1:0]   count_next [4];
+  logic [8:0]   owed_q;
+  logic [8:0]   unmatched_q [3];
+  logic         beat_pending;
+  logic         owed_several;
+  logic         owed_one;
   logic         stray_in;
+  logic         last_in;
 
   assign push = lat_valid & lat_ready;
   assign lat_ready = ready_q & {4{~core_rst}};
@@ -46,25 +52,50 @@ module ntd_lat_in (
     end
   end
 
-  // lane 0 weight count
-  // Entries already held in lane 0's buffer when the phase starts count as
-  // received, so lanes 1 to 3 are judged against lane 0's transfers at the port.
-  assign lane0_count_next = {1'b0, head_valid_next[0]} + {1'b0, tail_valid_next[0]};
-
-  always_ff @(posedge clk) begin
-    if (core_rst)
-      lane0_received_q <= '0;
-    else if (weight_start)
-      lane0_received_q <= {6'd0, lane0_count_next};
-    else if (push[0] && lane0_received_q != 8'd162)
-      lane0_received_q <= lane0_received_q + 8'd1;
+  // weight phase length
+  // The phase owes 162 lane 0 entries from its start, entries already held in
+  // the buffers included, and one more for each complete stray beat, which is
+  // a stray entry on each of lanes 1 to 3. A complete beat is folded into the
+  // owed count one cycle after it forms and is added to the compares until
+  // then, so an arriving entry is judged against every beat of earlier edges.
+  always_comb begin
+    for (int l = 0; l < 4; l++)
+      count_next[l] = {1'b0, head_valid_next[l]} + {1'b0, tail_valid_next[l]};
   end
 
-  // An entry of lanes 1 to 3 is kept only if lane 0's 162nd weight entry
+  assign beat_pending = (unmatched_q[0] != 9'd0) & (unmatched_q[1] != 9'd0) & (unmatched_q[2] != 9'd0)
+                      & (owed_q != 9'h1FF);
+  assign owed_several = (owed_q > 9'd1) | ((owed_q == 9'd1) & beat_pending);
+  assign owed_one = (owed_q == 9'd1) & ~beat_pending;
+
+  // An entry of lanes 1 to 3 is kept only if the phase's last lane 0 entry
   // transferred before it or in the same cycle.
-  assign stray_in = weight_start
-                  | (weight_phase & (lane0_received_q < 8'd161))
-                  | (weight_phase & (lane0_received_q == 8'd161) & ~push[0]);
+  assign stray_in = weight_start | owed_several | (owed_one & ~push[0]);
+  assign last_in = owed_one;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || discard)
+      owed_q <= '0;
+    else if (weight_start)
+      owed_q <= 9'd162 - {7'd0, count_next[0]};
+    else if (push[0] && owed_q != 9'd0)
+      owed_q <= owed_q - {8'd0, ~beat_pending};
+    else
+      owed_q <= owed_q + {8'd0, beat_pending};
+  end
+
+  for (genvar l = 1; l < 4; l++) begin : g_unmatched
+    always_ff @(posedge clk) begin
+      if (core_rst || discard)
+        unmatched_q[l-1] <= '0;
+      else if (weight_start)
+        unmatched_q[l-1] <= {7'd0, count_next[l]};
+      else if (push[l] && stray_in)
+        unmatched_q[l-1] <= unmatched_q[l-1] + {8'd0, ~beat_pending};
+      else
+        unmatched_q[l-1] <= unmatched_q[l-1] - {8'd0, beat_pending};
+    end
+  end
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     logic [127:0] entry0_data_q;
@@ -75,9 +106,9 @@ module ntd_lat_in (
     logic [7:0]   tail_tag_q;
     logic [15:0]  head_age_q;
     logic [15:0]  tail_age_q;
-    logic         head_keep_q;
-    logic         tail_keep_q;
-    logic         keep_in;
+    logic         head_mark_q;
+    logic         tail_mark_q;
+    logic         mark_in;
     logic         head_from_tail;
     logic         head_from_port;
     logic         tail_from_port;
@@ -86,11 +117,14 @@ module ntd_lat_in (
     assign head_from_port = push[l] & (~head_valid_q[l] | (pop[l] & ~tail_valid_q[l]));
     assign tail_from_port = push[l] & head_valid_q[l] & ~pop[l];
 
+    // The mark flags the last weight entry on lane 0 and a kept entry on the
+    // other lanes.
     if (l == 0) begin : g_lane0
-      assign keep_in = 1'b1;
+      assign mark_in = last_in;
+      assign head_last = head_mark_q;
     end else begin : g_lane_other
-      assign keep_in = ~stray_in;
-      assign head_keep[l] = head_keep_q;
+      assign mark_in = ~stray_in;
+      assign head_keep[l] = head_mark_q;
     end
 
     // entry data
@@ -122,14 +156,14 @@ module ntd_lat_in (
       if (head_from_tail) begin
         head_tag_q <= tail_tag_q;
         head_age_q <= (tail_age_q == AGE_MAX) ? AGE_MAX : tail_age_q + 16'd1;
-        head_keep_q <= tail_keep_q & ~weight_start;
+        head_mark_q <= tail_mark_q & ~weight_start;
       end else if (head_from_port) begin
         head_tag_q <= lat_tag[8*l +: 8];
         head_age_q <= '0;
-        head_keep_q <= keep_in;
+        head_mark_q <= mark_in;
       end else begin
         head_age_q <= (head_age_q == AGE_MAX) ? AGE_MAX : head_age_q + 16'd1;
-        head_keep_q <= head_keep_q & ~weight_start;
+        head_mark_q <= head_mark_q & ~weight_start;
       end
     end
 
@@ -137,10 +171,10 @@ module ntd_lat_in (
       if (tail_from_port) begin
         tail_tag_q <= lat_tag[8*l +: 8];
         tail_age_q <= '0;
-        tail_keep_q <= keep_in;
+        tail_mark_q <= mark_in;
       end else begin
         tail_age_q <= (tail_age_q == AGE_MAX) ? AGE_MAX : tail_age_q + 16'd1;
-        tail_keep_q <= tail_keep_q & ~weight_start;
+        tail_mark_q <= tail_mark_q & ~weight_start;
       end
     end
 

@@ -17,7 +17,7 @@ module ntd_regs #(
   output logic [14:0] cfg_shifts,
   input  logic [2:0]  layout_material,
   output logic [79:0] layout_selects,
-  output logic        abort_pulse,
+  output logic        cfg_abort,
   input  logic        event_wave_done,
   input  logic        event_texel_sent,
   input  logic [2:0]  event_errors,
@@ -58,6 +58,7 @@ module ntd_regs #(
   logic        write_layout;
 
   logic         enable_q;
+  logic         abort_q;
   logic [14:0]  shifts_q;
   logic [4:0]   layout_q [128];
   logic         status_error_q;
@@ -115,7 +116,7 @@ module ntd_regs #(
       read_value[4:0] = layout_q[layout_offset];
     end else begin
       case (access_word_q)
-        WORD_CTRL: read_value[0] = enable_q;
+        WORD_CTRL: read_value[1:0] = {abort_q, enable_q};
         WORD_SHIFT: read_value = shift_word;
         WORD_STATUS: read_value[1:0] = {status_core_reset_q, status_error_q};
         WORD_WAVES: read_value = waves_q;
@@ -147,21 +148,20 @@ module ntd_regs #(
   always_ff @(posedge clk) begin
     if (core_rst) begin
       enable_q <= 1'b0;
+      abort_q <= 1'b0;
       shifts_q <= '0;
       for (int entry = 0; entry < 128; entry++)
         layout_q[entry] <= '0;
     end else begin
-      if (write_ctrl)
+      if (write_ctrl) begin
         enable_q <= access_wdata_q[0];
+        abort_q <= access_wdata_q[1];
+      end
       if (write_shift)
         shifts_q <= {access_wdata_q[20:16], access_wdata_q[12:8], access_wdata_q[4:0]};
       if (write_layout)
         layout_q[layout_offset] <= access_wdata_q[4:0];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    abort_pulse <= write_ctrl & access_wdata_q[1];
   end
 
   // A status bit that is set in the cycle in which software clears it stays set.
@@ -200,6 +200,7 @@ module ntd_regs #(
   end
 
   assign cfg_enable = enable_q;
+  assign cfg_abort = abort_q;
   assign cfg_shifts = shifts_q;
 
   // selects of the requested material

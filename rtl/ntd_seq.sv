@@ -4,6 +4,7 @@ module ntd_seq #(
   input  logic            clk,
   input  logic            core_rst,
   input  logic            cfg_enable,
+  input  logic            abort,
 
   input  logic            cmd_valid,
   output logic            cmd_ready,
@@ -31,9 +32,6 @@ module ntd_seq #(
   input  logic [1:0]      complete_slot,
   input  logic            complete_empty,
   input  logic [15:0]     complete_age,
-  input  logic            drop,
-  input  logic            requeue,
-  input  logic [1:0]      drop_slot,
 
   output logic            next_valid,
   output logic [1:0]      next_slot,
@@ -199,6 +197,8 @@ module ntd_seq #(
   logic [1:0]  bank_busy_q;
   logic [1:0]  bank_busy_next;
   logic        cmd_ready_q;
+  logic        abort_seen_q;
+  logic        abort_first;
   logic        material_valid_q;
   logic [2:0]  last_material_q;
   logic [1:0]  free_slot;
@@ -337,7 +337,7 @@ module ntd_seq #(
   end
 
   assign free_bank = bank_busy_q[0];
-  assign cmd_ready = cmd_ready_q & ~core_rst;
+  assign cmd_ready = cmd_ready_q & ~core_rst & ~abort;
   assign accept = cmd_valid & cmd_ready;
   assign accept_bank = free_bank;
 
@@ -438,14 +438,16 @@ module ntd_seq #(
       end
     end
 
-    if (drop) begin
-      state_next[drop_slot] = FREE;
-      bank_busy_next[bank_q[drop_slot]] = 1'b0;
-    end
-
-    if (requeue) begin
-      state_next[drop_slot] = QUEUED;
-      weights_ready_next[drop_slot] = 1'b0;
+    // An abort drops every wave that has not completed its gather. The
+    // completion event trails the gather by a cycle, so a wave that completes
+    // at the abort edge is seen completing here and kept.
+    if (abort) begin
+      for (int i = 0; i < 3; i++) begin
+        if (state_q[i] == QUEUED || (state_q[i] == GATHER && !(complete && complete_slot == 2'(i)))) begin
+          state_next[i] = FREE;
+          bank_busy_next[bank_q[i]] = 1'b0;
+        end
+      end
     end
 
     if (go && pass_new)
@@ -479,7 +481,9 @@ module ntd_seq #(
       bank_busy_q <= '0;
       cmd_ready_q <= 1'b0;
       material_valid_q <= 1'b0;
+      abort_seen_q <= 1'b0;
     end else begin
+      abort_seen_q <= abort;
       for (int i = 0; i < 3; i++) begin
         state_q[i] <= state_next[i];
         weights_ready_q[i] <= weights_ready_next[i];
@@ -488,7 +492,9 @@ module ntd_seq #(
       cmd_ready_q <= cfg_enable
                    & ~(bank_busy_next[0] & bank_busy_next[1])
                    & ((state_next[0] == FREE) | (state_next[1] == FREE) | (state_next[2] == FREE));
-      if (accept)
+      if (abort)
+        material_valid_q <= 1'b0;
+      else if (accept)
         material_valid_q <= 1'b1;
     end
   end
@@ -586,6 +592,10 @@ module ntd_seq #(
                      & ((upcoming_layer_q != 2'd2) | credit_ok);
   assign go = engine_open & (new_ok | continue_ok);
 
+  // An abort can drop the wave whose word 0 is fetched, so the fetch starts
+  // again for the wave that is next after it.
+  assign abort_first = abort & ~abort_seen_q;
+
   // word 0 of the next pass
   // It is fetched once the running pass no longer needs the weight register,
   // so a chained pass finds it there and an idle start only waits for word 1.
@@ -603,7 +613,7 @@ module ntd_seq #(
     if (core_rst) begin
       word_ready_q <= 1'b0;
       prefetch_q <= '0;
-    end else if (go || ((drop || requeue) && upcoming_new_wave_q)) begin
+    end else if (go || (abort_first && upcoming_new_wave_q)) begin
       word_ready_q <= 1'b0;
       prefetch_q <= '0;
     end else begin
