@@ -3,6 +3,11 @@ PDN_DIR = $(BUILD)/pdn
 SWAP_DIR = $(BUILD)/swap
 PLACE_DIR = $(BUILD)/place
 IR_DIR = $(BUILD)/ir
+CTS_DIR = $(BUILD)/cts
+GRT_DIR = $(BUILD)/grt
+DRT_DIR = $(BUILD)/drt
+FINAL_DIR = $(BUILD)/final
+VIEWS_DIR = $(BUILD)/views
 CHECK_DIR = $(BUILD)/check
 
 PNR_MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
@@ -27,12 +32,17 @@ OPENROAD_PYTHON = openroad -python -exit
 # a tool run with its log, whose end is shown when it fails
 run = $(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed, see $(2)"; exit 1; }
 
-.PHONY: floorplan pdn swap place picture ir check_floorplan check_floorplan_fails early_place
+.PHONY: floorplan pdn swap place cts grt drt final gds picture ir check_floorplan check_floorplan_fails early_place
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 pdn: $(PDN_DIR)/pdn.odb
 swap: $(SWAP_DIR)/swap.odb
 place: $(PLACE_DIR)/ntd.odb
+cts: $(CTS_DIR)/ntd.odb
+grt: $(GRT_DIR)/ntd.odb
+drt: $(DRT_DIR)/ntd.odb
+final: $(FINAL_DIR)/ntd.odb
+gds: $(FINAL_DIR)/ntd.gds
 picture: $(PLACE_DIR)/ntd.png
 ir: $(IR_DIR)/ir.rpt
 
@@ -83,6 +93,69 @@ $(PLACE_DIR)/ntd.odb: $(BUILD)/place.inputs
 	@grep -h "^scan_stitch: chain 0\|synchroniser" $(@D)/stitch.log
 	@head -n 2 $(@D)/timing.rpt
 
+# clock trees, with the SRAM clock pins hung on the register tree, then
+# setup and hold repair at both corners
+$(BUILD)/cts.inputs: FORCE $(PLACE_DIR)/ntd.odb
+	@$(PYTHON) flow/stamp.py $@ $(PLACE_DIR)/ntd.odb $(PNR_SDC_FILES) flow/corners.tcl flow/cts.tcl flow/report.tcl \
+	  -- $(PNR_SETTINGS)
+
+$(CTS_DIR)/ntd.odb: $(BUILD)/cts.inputs
+	@mkdir -p $(@D)
+	$(call run,SOURCE=$(PLACE_DIR)/ntd.odb OUTPUT=$(@D)/cts.odb REPORTS=$(@D) $(OPENROAD_TCL) flow/cts.tcl,$(@D)/cts.log)
+	cp $(@D)/cts.odb $@
+	@grep -h "^cts:" $(@D)/cts.log
+	@head -n 2 $(@D)/timing.rpt
+
+# global route, with repair against its parasitics
+$(BUILD)/grt.inputs: FORCE $(CTS_DIR)/ntd.odb
+	@$(PYTHON) flow/stamp.py $@ $(CTS_DIR)/ntd.odb $(PNR_SDC_FILES) flow/corners.tcl flow/grt.tcl flow/report.tcl \
+	  -- $(PNR_SETTINGS)
+
+$(GRT_DIR)/ntd.odb: $(BUILD)/grt.inputs
+	@mkdir -p $(@D)
+	$(call run,SOURCE=$(CTS_DIR)/ntd.odb OUTPUT=$(@D)/grt.odb REPORTS=$(@D) $(OPENROAD_TCL) flow/grt.tcl,$(@D)/grt.log)
+	cp $(@D)/grt.odb $@
+	@grep -h "GRT-0096\|GRT-0119\|Total" $(@D)/grt.log | tail -n 4
+	@head -n 2 $(@D)/timing.rpt
+
+# fill and detailed route
+$(BUILD)/drt.inputs: FORCE $(GRT_DIR)/ntd.odb
+	@$(PYTHON) flow/stamp.py $@ $(GRT_DIR)/ntd.odb flow/drt.tcl -- $(PNR_SETTINGS)
+
+$(DRT_DIR)/ntd.odb: $(BUILD)/drt.inputs
+	@mkdir -p $(@D)
+	$(call run,SOURCE=$(GRT_DIR)/ntd.odb OUTPUT=$(@D)/drt.odb REPORTS=$(@D) $(OPENROAD_TCL) flow/drt.tcl,$(@D)/drt.log)
+	cp $(@D)/drt.odb $@
+	@grep -h "DRT-0199\|Total number of violations" $(@D)/drt.log | tail -n 2
+
+# final database, netlist, DEF, SPEF and timing on extracted parasitics
+$(BUILD)/final.inputs: FORCE $(DRT_DIR)/ntd.odb
+	@$(PYTHON) flow/stamp.py $@ $(DRT_DIR)/ntd.odb $(PNR_SDC_FILES) flow/corners.tcl flow/final.tcl flow/report.tcl \
+	  -- $(PNR_SETTINGS)
+
+$(FINAL_DIR)/ntd.odb: $(BUILD)/final.inputs
+	@mkdir -p $(@D)/reports
+	$(call run,SOURCE=$(DRT_DIR)/ntd.odb FINAL=$(@D) REPORTS=$(@D)/reports $(OPENROAD_TCL) flow/final.tcl,$(@D)/final.log)
+	@head -n 2 $(@D)/reports/timing.rpt
+
+$(FINAL_DIR)/ntd.gds: $(FINAL_DIR)/ntd.odb flow/gds.py
+	$(call run,$(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/ntd.def $@ $(TOP),$(FINAL_DIR)/gds.log)
+	@tail -n 1 $(FINAL_DIR)/gds.log
+
+# hand-off views: layout, abstract, netlist, parasitics, constraints by mode
+# and a timing model for each corner
+VIEWS = abstract func shift SS TT FF
+
+.PHONY: views
+views: $(FINAL_DIR)/ntd.gds $(FINAL_DIR)/ntd.odb flow/views.tcl $(PNR_SDC_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	@for view in $(VIEWS); do \
+	  VIEW=$$view VIEWS=$(VIEWS_DIR) SOURCE=$(FINAL_DIR)/ntd.odb SPEF=$(FINAL_DIR)/ntd.spef \
+	    $(OPENROAD_TCL) flow/views.tcl > $(VIEWS_DIR)/$$view.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/$$view.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/ntd.gds $(FINAL_DIR)/ntd.v $(FINAL_DIR)/ntd.spef $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
 $(PLACE_DIR)/ntd.png: $(PLACE_DIR)/ntd.odb flow/picture.py
 	$(call run,$(OPENROAD_PYTHON) flow/picture.py $< $@,$(PLACE_DIR)/picture.log)
 
@@ -113,6 +186,11 @@ check_floorplan_fails: $(PLACE_DIR)/ntd.odb
 	@grep "^FAIL" $(CHECK_DIR)/broken.log
 
 early_place: $(PLACE_DIR)/ntd.odb
+cts: $(CTS_DIR)/ntd.odb
+grt: $(GRT_DIR)/ntd.odb
+drt: $(DRT_DIR)/ntd.odb
+final: $(FINAL_DIR)/ntd.odb
+gds: $(FINAL_DIR)/ntd.gds
 	signoff run signoff/ntd.toml --early $< --out build/signoff/early_place
 
 # constraints that match nothing, unconstrained endpoints and illegal macros

@@ -28,7 +28,11 @@ if {$ntd_mode eq "shift"} {
 }
 
 # environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without driving cells, which the
+# model would count into every arc.
+if {![info exists ::NTD_DRIVERS] || $::NTD_DRIVERS} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

@@ -1,0 +1,139 @@
+set_thread_count $::env(THREADS)
+source [file dirname [info script]]/corners.tcl
+read_db $::env(SOURCE)
+set ::clock_tree_built 1
+set ::NTD_MODE func
+read_sdc $::env(SDC)
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+  }
+  set parasitics "extracted ($::env(SPEF))"
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# clock arrival of a register or SRAM clock pin, in ps, at each corner
+proc arrival {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $times $clock]} {
+    return {}
+  }
+  return [dict map {corner seconds} [dict get $times $clock] {sta::time_sta_ui $seconds}]
+}
+
+set clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  dict set clock_pins [get_full_name [$pin instance]] $pin
+}
+
+proc clock_pin {instance} {
+  set name [get_full_name $instance]
+  if {[dict exists $::clock_pins $name]} {
+    return [dict get $::clock_pins $name]
+  }
+  return ""
+}
+
+# port registers of each interface
+set interfaces {
+  latent {lat_valid lat_data lat_tag} {lat_ready}
+  command {cmd_valid cmd_wave_id cmd_material cmd_active_mask} {cmd_ready}
+  result {res_ready} {res_valid res_data res_tag}
+  passthrough {shm_in_data shm_in_tag} {shm_out_data shm_out_tag}
+  register {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata} {apb_pready apb_prdata apb_pslverr}
+}
+
+set stream [open $::env(REPORTS)/clock.rpt w]
+puts $stream "clock arrival at register and SRAM clock pins, mode func, parasitics $parasitics"
+puts $stream "insertion is the arrival of the rising edge at the pin, skew the spread of a group, offset the"
+puts $stream "largest distance of a group's arrival from the mean over all registers of the clock"
+puts $stream ""
+
+sta::worst_slack_cmd max
+set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+set means {}
+set all {}
+dict for {clock pins} $registers {
+  dict for {pin corners} $pins {
+    dict for {corner seconds} $corners {
+      dict lappend all [list $clock $corner] [sta::time_sta_ui $seconds]
+    }
+  }
+}
+puts $stream [format "%-12s %-12s %-6s %10s %10s %10s %10s" group clock corner registers min_ps mean_ps max_ps]
+dict for {key values} $all {
+  lassign $key clock corner
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set means $clock $corner $mean
+  puts $stream [format "%-12s %-12s %-6s %10d %10.1f %10.1f %10.1f" all $clock $corner [llength $values] \
+    [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+puts $stream ""
+
+puts $stream [format "%-12s %-12s %-6s %10s %10s %10s %10s %10s" group clock corner registers min_ps max_ps skew_ps offset_ps]
+foreach {name inputs outputs} $interfaces {
+  set pins {}
+  set ports {}
+  foreach pattern $inputs {
+    lappend ports {*}[get_ports -quiet ${pattern}*]
+  }
+  if {[llength $ports]} {
+    foreach path [find_timing_paths -from $ports -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+      lappend pins [clock_pin [get_cells -of_objects [get_property $path endpoint]]]
+    }
+  }
+  set ports {}
+  foreach pattern $outputs {
+    lappend ports {*}[get_ports -quiet ${pattern}*]
+  }
+  if {[llength $ports]} {
+    foreach path [find_timing_paths -to $ports -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      if {[get_cells -quiet -of_objects $start] ne ""} {
+        lappend pins [clock_pin [get_cells -of_objects $start]]
+      }
+    }
+  }
+  set times {}
+  foreach pin [lsort -unique $pins] {
+    if {$pin eq ""} {
+      continue
+    }
+    foreach clock [dict keys $means] {
+      dict for {corner value} [arrival $pin $clock] {
+        dict lappend times [list $clock $corner] $value
+      }
+    }
+  }
+  if {![dict size $times]} {
+    error "no port register found for the $name interface"
+  }
+  dict for {key values} $times {
+    lassign $key clock corner
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [dict get $means $clock $corner]
+    set offset [expr {max(abs($low - $mean), abs($high - $mean))}]
+    puts $stream [format "%-12s %-12s %-6s %10d %10.1f %10.1f %10.1f %10.1f" $name $clock $corner [llength $values] \
+      $low $high [expr {$high - $low}] $offset]
+  }
+}
+puts $stream ""
+
+puts $stream [format "%-12s %-18s %-6s %10s %10s" group instance corner arrival_ps lead_ps]
+foreach instance [[ord::get_db_block] getInsts] {
+  if {![[$instance getMaster] isBlock]} {
+    continue
+  }
+  set pin [lindex [get_pins [$instance getName]/clk] 0]
+  dict for {corner value} [arrival $pin core_clk] {
+    set lead [expr {[dict get $means core_clk $corner] - $value}]
+    puts $stream [format "%-12s %-18s %-6s %10.1f %10.1f" sram [$instance getName] $corner $value $lead]
+  }
+}
+close $stream

@@ -1,0 +1,60 @@
+set_thread_count $::env(THREADS)
+source [file dirname [info script]]/corners.tcl
+read_db $::env(SOURCE)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFHx4* SDFL* DFFL* ICG*}
+
+# The clock wires run on M5 and above, which has a third of the resistance
+# that the platform assumes for clock nets.
+set_wire_rc -clock -layer M5
+
+# sram clock pins leave the tree
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm clk]
+    lappend srams [list $clock_pin [$clock_pin getNet]]
+    $clock_pin disconnect
+  }
+}
+
+# register trees
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_db $::env(REPORTS)/tree.odb
+
+source [file dirname [info script]]/sram_clock.tcl
+
+# port budgets against the built tree, then repair
+estimate_parasitics -placement
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# Hold repair may use the delay cells, which the platform bars with the
+# other fractional-drive cells.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+set reports $::env(REPORTS)
+report_clock_skew > $reports/skew.rpt
+report_clock_latency > $reports/latency.rpt
+source [file dirname [info script]]/report.tcl
+report_worst_slack -min -digits 1 > $reports/hold.rpt
+report_tns -min -digits 1 >> $reports/hold.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $reports/hold.rpt
+report_design_area
+
+write_db $::env(OUTPUT)

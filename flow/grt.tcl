@@ -1,0 +1,49 @@
+set_thread_count $::env(THREADS)
+source [file dirname [info script]]/corners.tcl
+read_db $::env(SOURCE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFHx4* SDFL* DFFL* ICG*}
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+set reports $::env(REPORTS)
+
+# routing layers
+# M8 and M9 belong to the chip grid. Clocks stay on M4 and above, where the
+# resistance is low.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# M2 carries most cell pin access and the M1 to M2 rails, so the router keeps
+# more of it in reserve than of the upper layers.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-M7 0.25
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_first.rpt -verbose
+estimate_parasitics -global_routing
+set stream [open $reports/timing_first.rpt w]
+puts $stream "setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+close $stream
+
+# repair against global-route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+global_connect
+
+# ASAP7 has no antenna rules, so this reports nothing to repair.
+check_antennas -report_file $reports/antenna.rpt
+
+estimate_parasitics -global_routing
+source [file dirname [info script]]/report.tcl
+report_worst_slack -min -digits 1 > $reports/hold.rpt
+report_tns -min -digits 1 >> $reports/hold.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $reports/hold.rpt
+report_design_area
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,34 @@
+set_thread_count $::env(THREADS)
+set view $::env(VIEW)
+set views $::env(VIEWS)
+
+# Each timing view is written in a session of its own with one corner
+# loaded, since with several the fast view takes the slow clock-to-output.
+if {$view in {SS FF TT}} {
+  set corner $view
+  source [file dirname [info script]]/libraries.tcl
+} else {
+  source [file dirname [info script]]/corners.tcl
+}
+read_db $::env(SOURCE)
+
+# The views are written without driving cells, which would be counted into
+# every arc of the timing model.
+set ::clock_tree_built 1
+set ::NTD_MODE [expr {$view eq "shift" ? "shift" : "func"}]
+set ::NTD_DRIVERS 0
+read_sdc $::env(SDC)
+
+switch $view {
+  abstract {
+    write_abstract_lef -bloat_occupied_layers $views/ntd.lef
+  }
+  func -
+  shift {
+    write_sdc $views/ntd_$view.sdc
+  }
+  default {
+    read_spef $::env(SPEF)
+    write_timing_model -library_name ntd_[string tolower $view] -cell_name ntd $views/ntd_[string tolower $view].lib
+  }
+}
