@@ -19,6 +19,7 @@ all: synth
 
 include flow/synth.mk
 include flow/pnr.mk
+include check/check.mk
 
 bench:
 	signoff run signoff/ntd.toml --only lock,design,bench --out build/signoff/bench

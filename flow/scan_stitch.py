@@ -139,7 +139,27 @@ def link(net, inst):
     pin.connect(net)
 
 
-ties = set()
+def sweep(net):
+    # The RTL ties scan_out low, through buffers that synthesis may add, and
+    # that logic drives nothing once the chain takes the port.
+    loads = [term for term in net.getITerms() if term.isInputSignal()]
+    if loads or net.getBTermCount() > 0:
+        return
+    source = plan.driver(net)
+    if not isinstance(source, odb.dbITerm):
+        odb.dbNet_destroy(net)
+        return
+    inst = source.getInst()
+    if not inst.getMaster().getName().startswith(("BUF", "INV", "TIELO", "TIEHI")):
+        return
+    inputs = [term.getNet() for term in inst.getITerms() if term.isInputSignal() and term.getNet() is not None]
+    odb.dbInst_destroy(inst)
+    odb.dbNet_destroy(net)
+    for upstream in inputs:
+        sweep(upstream)
+
+
+swept = []
 listing = []
 for index, members in enumerate(order):
     port_in = block.findBTerm(f"scan_in[{index}]")
@@ -169,22 +189,18 @@ for index, members in enumerate(order):
             lockup.findITerm("Q").connect(net)
             lines.append(f"{scan['lockup_name']} lockup")
 
-    # The RTL ties scan_out low until now.
     old = port_out.getNet()
     if old is not None:
         port_out.disconnect()
-        source_pin = plan.driver(old)
-        if isinstance(source_pin, odb.dbITerm) and source_pin.getInst().getMaster().getName().startswith("TIELO"):
-            ties.add(source_pin.getInst().getName())
+        swept.append(old)
     port_out.connect(net)
     listing.append((index, len(chain), lines))
 
-for name in ties:
-    inst = block.findInst(name)
-    net = inst.findITerm("L").getNet()
-    if net is not None and net.getITermCount() == 1 and net.getBTermCount() == 0:
-        odb.dbInst_destroy(inst)
-        odb.dbNet_destroy(net)
+instances = len(list(block.getInsts()))
+for net in swept:
+    sweep(net)
+left = len(list(block.getInsts()))
+print(f"scan_stitch: {instances - left} cells that tied scan_out low removed")
 
 with open(chain_file, "w") as stream:
     for index, length, lines in listing:

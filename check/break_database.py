@@ -1,0 +1,39 @@
+import os
+import sys
+
+import odb
+
+mode, source, output = sys.argv[1:4]
+
+if not os.path.isfile(source):
+    sys.exit(f"break_database: {source} does not exist")
+
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+
+if mode == "slvt":
+    # LVT and RVT cells swapped to their SLVT twins until SLVT is 40% of cells
+    cells = [inst for inst in block.getInsts() if inst.getMaster().getType() in ("CORE", "CORE_TIEHIGH", "CORE_TIELOW")]
+    wanted = int(0.40 * len(cells)) - sum(inst.getMaster().getName().endswith("_SL") for inst in cells)
+    swapped = 0
+    for inst in cells:
+        if swapped >= wanted:
+            break
+        stem, flavour = inst.getMaster().getName().rsplit("_", 1)
+        twin = db.findMaster(f"{stem}_SL")
+        if flavour != "SL" and twin is not None and inst.swapMaster(twin):
+            swapped += 1
+    if swapped < wanted:
+        sys.exit(f"break_database: only {swapped} of {wanted} cells have an SLVT twin")
+    print(f"break_database: {swapped} cells swapped to SLVT")
+elif mode == "core":
+    # the core cut to 80% of its width, so that the same cells fill more of it
+    core = block.getCoreArea()
+    width = core.xMax() - core.xMin()
+    block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMin() + int(0.8 * width), core.yMax()))
+    print(f"break_database: core cut from {width} to {int(0.8 * width)} database units wide")
+else:
+    sys.exit(f"break_database: no mode {mode}")
+
+odb.write_db(db, output)

@@ -1,0 +1,131 @@
+# The project's own checks run on this database. The routed one is the
+# default, and the placed one (build/ntd/place/ntd.odb) has the same netlist
+# up to buffers and the clock tree.
+CHECK_ODB ?= $(BUILD)/final/ntd.odb
+OWN_CHECK_DIR = $(BUILD)/check
+CHECK_NETLIST = $(OWN_CHECK_DIR)/ntd.v
+CHECK_CELLS = $(OWN_CHECK_DIR)/cells.v
+CHECK_THREADS = 4
+SCAN_CHAINS = 8
+
+# SLVT share of the product Vt mix
+VT_SHARE_LIMIT = 0.28
+
+CHECK_MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+CHECK_LIBERTY = $(sort $(foreach group,AO OA INVBUF SIMPLE SEQ,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*)))
+CHECK_MODELS = $(CHECK_CELLS) check/models/ICGx1_ASAP7_75t_R.v $(foreach macro,$(CHECK_MACROS),rtl/models/$(macro).sv)
+SCAN_SHIFT = $(PYTHON) check/scan_shift.py --models $(CHECK_MODELS) --bench check/scan_shift_tb.sv \
+  --chains $(SCAN_CHAINS) --threads $(CHECK_THREADS)
+XPROP = $(PYTHON) check/xprop.py --design design.json --bench check/xprop_tb.sv --models check/models/ICGx1_ASAP7_75t_R.v
+
+OWN_CHECKS = scan_shift xprop vt_share utilization
+
+.PHONY: own_checks $(OWN_CHECKS) $(addsuffix _fails,$(OWN_CHECKS))
+
+# netlist and cell models
+$(OWN_CHECK_DIR)/netlist.inputs: FORCE
+	@$(PYTHON) flow/stamp.py $@ $(CHECK_ODB) check/netlist.tcl flow/lefs.tcl -- odb=$(CHECK_ODB) macros=$(subst $(space),+,$(CHECK_MACROS))
+
+$(CHECK_NETLIST): $(OWN_CHECK_DIR)/netlist.inputs
+	$(call run,CHECK_ODB=$(CHECK_ODB) NETLIST=$@ MACROS="$(CHECK_MACROS)" $(OPENROAD_TCL) check/netlist.tcl,$(OWN_CHECK_DIR)/netlist.log)
+
+# Liberty gives no model of the clock gate, which check/models holds.
+$(CHECK_CELLS): $(CHECK_LIBERTY)
+	@mkdir -p $(@D)
+	@test -n "$(firstword $(CHECK_LIBERTY))" || { echo "no ASAP7 SS Liberty under $(PLATFORM)/lib/NLDM"; exit 1; }
+	@echo "cells: $(words $(CHECK_LIBERTY)) Liberty files to $@"
+	@$(call run,yosys -q -p "$(foreach library,$^,read_liberty -ignore_miss_func $(library);) write_verilog -noattr $@",$(OWN_CHECK_DIR)/cells.log)
+
+# scan shift through every chain
+scan_shift: $(CHECK_NETLIST) $(CHECK_CELLS)
+	$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --work $(OWN_CHECK_DIR)/scan_shift --report $(OWN_CHECK_DIR)/scan_shift.rpt
+
+# The check must fail on a copy with one flop's SI tied low in chain 2 and
+# another's scan enable tied low in chain 5.
+scan_shift_fails: $(CHECK_NETLIST) $(CHECK_CELLS)
+	@mkdir -p $(OWN_CHECK_DIR)/scan_shift_broken
+	$(call run,$(PYTHON) check/break_scan.py $(CHECK_NETLIST) $(OWN_CHECK_DIR)/scan_shift_broken/ntd.v --models $(CHECK_MODELS) \
+	  --tie-chain 2 --enable-chain 5,$(OWN_CHECK_DIR)/scan_shift_broken/break.log)
+	@cat $(OWN_CHECK_DIR)/scan_shift_broken/break.log
+	@if $(SCAN_SHIFT) --netlist $(OWN_CHECK_DIR)/scan_shift_broken/ntd.v --work $(OWN_CHECK_DIR)/scan_shift_broken \
+	  --report $(OWN_CHECK_DIR)/scan_shift_broken.rpt > $(OWN_CHECK_DIR)/scan_shift_broken/check.log 2>&1; then \
+	  echo "scan_shift.py passed a broken netlist"; exit 1; \
+	fi
+	@grep -q "^failure: chain 2 breaks after" $(OWN_CHECK_DIR)/scan_shift_broken.rpt && \
+	  grep -q "^failure: chain 5 gave [1-9]" $(OWN_CHECK_DIR)/scan_shift_broken.rpt || \
+	  { cat $(OWN_CHECK_DIR)/scan_shift_broken/check.log; echo "scan_shift.py failed on the broken netlist for another reason"; exit 1; }
+	@grep "^failure: chain [25]" $(OWN_CHECK_DIR)/scan_shift_broken.rpt
+	@echo "scan_shift_fails: the broken netlist failed in the trace (chain 2) and in the shift (chain 5)"
+
+# four-state simulation of the RTL after both resets
+xprop:
+	@mkdir -p $(OWN_CHECK_DIR)
+	$(XPROP) --work $(OWN_CHECK_DIR)/xprop --report $(OWN_CHECK_DIR)/xprop.rpt
+
+# The check must fail on a copy whose apb_pslverr flop has lost its reset.
+xprop_fails:
+	@rm -rf $(OWN_CHECK_DIR)/xprop_broken
+	@mkdir -p $(OWN_CHECK_DIR)/xprop_broken
+	$(call run,$(PYTHON) check/break_rtl.py design.json $(OWN_CHECK_DIR)/xprop_broken/source,$(OWN_CHECK_DIR)/xprop_broken/break.log)
+	@cat $(OWN_CHECK_DIR)/xprop_broken/break.log
+	@if $(XPROP) --root $(OWN_CHECK_DIR)/xprop_broken/source --work $(OWN_CHECK_DIR)/xprop_broken \
+	  --report $(OWN_CHECK_DIR)/xprop_broken.rpt > $(OWN_CHECK_DIR)/xprop_broken/check.log 2>&1; then \
+	  echo "xprop.py passed an unreset apb_pslverr"; exit 1; \
+	fi
+	@grep -q "^FAIL xprop: apb_pslverr is X or Z" $(OWN_CHECK_DIR)/xprop_broken.rpt || \
+	  { cat $(OWN_CHECK_DIR)/xprop_broken/check.log; echo "xprop.py failed on the broken RTL for another reason"; exit 1; }
+	@tail -n 1 $(OWN_CHECK_DIR)/xprop_broken.rpt
+	@echo "xprop_fails: the RTL with an unreset apb_pslverr failed"
+
+# SLVT share of the standard cells
+vt_share:
+	@mkdir -p $(OWN_CHECK_DIR)
+	$(call run,$(OPENROAD_PYTHON) check/vt_share.py $(CHECK_ODB) $(VT_SHARE_LIMIT) $(OWN_CHECK_DIR)/vt_share.rpt,$(OWN_CHECK_DIR)/vt_share.log)
+	@cat $(OWN_CHECK_DIR)/vt_share.rpt
+
+# The check must fail on a copy with 40% of its cells swapped to SLVT.
+vt_share_fails:
+	@mkdir -p $(OWN_CHECK_DIR)
+	$(call run,$(OPENROAD_PYTHON) check/break_database.py slvt $(CHECK_ODB) $(OWN_CHECK_DIR)/vt_share_broken.odb,$(OWN_CHECK_DIR)/vt_share_break.log)
+	@grep "^break_database" $(OWN_CHECK_DIR)/vt_share_break.log
+	@if $(OPENROAD_PYTHON) check/vt_share.py $(OWN_CHECK_DIR)/vt_share_broken.odb $(VT_SHARE_LIMIT) $(OWN_CHECK_DIR)/vt_share_broken.rpt \
+	  > $(OWN_CHECK_DIR)/vt_share_broken.log 2>&1; then \
+	  echo "vt_share.py passed a database at 40% SLVT"; exit 1; \
+	fi
+	@grep -q "^FAIL vt_share: SLVT is" $(OWN_CHECK_DIR)/vt_share_broken.rpt || \
+	  { cat $(OWN_CHECK_DIR)/vt_share_broken.log; echo "vt_share.py failed on the broken database for another reason"; exit 1; }
+	@tail -n 1 $(OWN_CHECK_DIR)/vt_share_broken.rpt
+	@echo "vt_share_fails: the database at 40% SLVT failed"
+
+# core utilization against the floorplan's target
+utilization:
+	@mkdir -p $(OWN_CHECK_DIR)
+	$(call run,$(OPENROAD_PYTHON) check/utilization.py $(CHECK_ODB) flow/floorplan.toml $(OWN_CHECK_DIR)/utilization.rpt,$(OWN_CHECK_DIR)/utilization.log)
+	@cat $(OWN_CHECK_DIR)/utilization.rpt
+
+# The check must fail on a copy whose core is cut to 80% of its width.
+utilization_fails:
+	@mkdir -p $(OWN_CHECK_DIR)
+	$(call run,$(OPENROAD_PYTHON) check/break_database.py core $(CHECK_ODB) $(OWN_CHECK_DIR)/utilization_broken.odb,$(OWN_CHECK_DIR)/utilization_break.log)
+	@grep "^break_database" $(OWN_CHECK_DIR)/utilization_break.log
+	@if $(OPENROAD_PYTHON) check/utilization.py $(OWN_CHECK_DIR)/utilization_broken.odb flow/floorplan.toml $(OWN_CHECK_DIR)/utilization_broken.rpt \
+	  > $(OWN_CHECK_DIR)/utilization_broken.log 2>&1; then \
+	  echo "utilization.py passed a core cut to 80% of its width"; exit 1; \
+	fi
+	@grep -q "^FAIL utilization:" $(OWN_CHECK_DIR)/utilization_broken.rpt || \
+	  { cat $(OWN_CHECK_DIR)/utilization_broken.log; echo "utilization.py failed on the broken database for another reason"; exit 1; }
+	@tail -n 1 $(OWN_CHECK_DIR)/utilization_broken.rpt
+	@echo "utilization_fails: the database with a narrower core failed"
+
+# every check and its twin, one after the other, with one line each
+own_checks:
+	@mkdir -p $(OWN_CHECK_DIR)
+	@failed=0; \
+	for target in $(foreach check,$(OWN_CHECKS),$(check) $(check)_fails); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target > $(OWN_CHECK_DIR)/$$target.log 2>&1; then verdict=passed; \
+	  else verdict=failed; failed=$$((failed + 1)); fi; \
+	  line=$$(grep -E "^(PASS|FAIL) |^[a-z_]+_fails: " $(OWN_CHECK_DIR)/$$target.log | tail -n 1); \
+	  echo "own_checks: $$target $$verdict in $$(( $$(date +%s) - start )) s: $${line:-$$(tail -n 1 $(OWN_CHECK_DIR)/$$target.log)}"; \
+	done; \
+	test $$failed -eq 0 || { echo "own_checks: $$failed failed, logs in $(OWN_CHECK_DIR)"; exit 1; }

@@ -1,0 +1,66 @@
+import os
+import sys
+import tomllib
+
+import odb
+
+database, settings_file, report = sys.argv[1:4]
+
+with open(settings_file, "rb") as stream:
+    outline = tomllib.load(stream)["outline"]
+target = outline["utilization"]
+tolerance = outline["utilization_tolerance"]
+
+if not os.path.isfile(database):
+    sys.exit(f"FAIL utilization: {database} does not exist")
+
+db = odb.dbDatabase.create()
+odb.read_db(db, database)
+block = db.getChip().getBlock()
+per_micron = block.getDbUnitsPerMicron()
+
+
+def area(box):
+    return (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / per_micron ** 2
+
+
+# Cells and macros over the core. Taps, fill and decap are physical only
+# and are reported apart.
+cells = 0.0
+macros = 0.0
+physical = 0.0
+counts = [0, 0, 0]
+for inst in block.getInsts():
+    master = inst.getMaster()
+    size = master.getWidth() * master.getHeight() / per_micron ** 2
+    kind = master.getType()
+    if kind == "BLOCK":
+        macros += size
+        counts[1] += 1
+    elif kind in ("CORE_WELLTAP", "CORE_SPACER") or kind.startswith("ENDCAP") or master.isFiller() or master.isEndCap():
+        physical += size
+        counts[2] += 1
+    else:
+        cells += size
+        counts[0] += 1
+core = block.getCoreArea()
+core_area = area(core)
+width = (core.xMax() - core.xMin()) / per_micron
+height = (core.yMax() - core.yMin()) / per_micron
+
+lines = [f"database: {database}", "", "| part | count | area (um2) |", "|---|---|---|",
+         f"| standard cells | {counts[0]} | {cells:.1f} |",
+         f"| macros | {counts[1]} | {macros:.1f} |",
+         f"| taps, fill and decap, left out | {counts[2]} | {physical:.1f} |",
+         f"| core, {width:.2f} x {height:.2f} um | | {core_area:.1f} |", ""]
+if core_area <= 0:
+    lines.append("FAIL utilization: the database has no core area")
+else:
+    utilization = (cells + macros) / core_area
+    bounds = f"target {100 * target:.0f}% within {100 * tolerance:.0f} points"
+    verdict = "PASS" if abs(utilization - target) <= tolerance + 1e-9 else "FAIL"
+    lines.append(f"{verdict} utilization: {100 * utilization:.1f}% of the core, {bounds}")
+with open(report, "w") as stream:
+    stream.write("\n".join(lines) + "\n")
+print("\n".join(lines))
+sys.exit(0 if lines[-1].startswith("PASS") else 1)
