@@ -13,9 +13,9 @@ empty :=
 space := $(empty) $(empty)
 
 .DELETE_ON_ERROR:
-.PHONY: all bench early ci ci-model ci-function ci-flow clean FORCE
+.PHONY: all bench early signoff ci ci-model ci-function ci-flow clean FORCE
 
-all: synth
+all: gds
 
 include flow/synth.mk
 include flow/pnr.mk
@@ -26,6 +26,14 @@ bench:
 
 early: $(SYNTH_DIR)/$(TOP).v
 	signoff run signoff/ntd.toml --early $< --out build/signoff/early
+
+# sign-off: the layout and views from a clean checkout, the command, and the
+# project's own checks, each run whatever the others gave
+signoff: gds views clock_report
+	@status=0; \
+	signoff run signoff/ntd.toml --out build/signoff/ntd || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
 
 # continuous integration: the model's own tests, the bench and its mutants,
 # and the flow through placement with its checks, the function and the flow
@@ -45,7 +53,7 @@ ci-model:
 	@$(PYTHON) -m unittest discover -s model > $(CI_DIR)/model.log 2>&1 && touch $(CI_DIR)/model.pass; tail -n 3 $(CI_DIR)/model.log
 
 ci-function:
-	@signoff run signoff/ntd.toml --only lock,design,bench,goals,mutants -j 4 --out build/signoff/ci > $(CI_DIR)/function.log 2>&1 \
+	@signoff run signoff/ntd.toml --only lock,design,bench,goals,mutants,coverage -j 4 --out build/signoff/ci > $(CI_DIR)/function.log 2>&1 \
 	  && touch $(CI_DIR)/function.pass; cat $(CI_DIR)/function.log
 
 ci-flow:

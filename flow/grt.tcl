@@ -27,14 +27,15 @@ puts $stream "setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [wors
 close $stream
 
 # repair against global-route parasitics
-global_route -start_incremental
+# The route is then made again in full, which takes under a minute here,
+# rather than incrementally.
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 global_connect
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
 # ASAP7 has no antenna rules, so this reports nothing to repair.
 check_antennas -report_file $reports/antenna.rpt

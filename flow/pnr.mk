@@ -69,6 +69,15 @@ $(PDN_DIR)/pdn.odb: $(BUILD)/pdn.inputs
 	$(call run,SOURCE=$(FLOORPLAN_DIR)/floorplan.odb OUTPUT=$@ $(OPENROAD_TCL) flow/pdn.tcl,$(@D)/pdn.log)
 	@grep -h "PSM-0040" $(@D)/pdn.log
 
+# IR feed points at the chip's bumps, committed as signoff/bumps.toml
+$(PDN_DIR)/bumps.toml: $(PDN_DIR)/pdn.odb flow/bumps.py
+	$(call run,$(OPENROAD_PYTHON) flow/bumps.py $< $@,$(PDN_DIR)/bumps.log)
+	@grep "^bumps:" $(PDN_DIR)/bumps.log
+
+.PHONY: bumps
+bumps: $(PDN_DIR)/bumps.toml
+	cp $< signoff/bumps.toml
+
 # scan swap
 $(BUILD)/swap.inputs: FORCE $(PDN_DIR)/pdn.odb
 	@$(PYTHON) flow/stamp.py $@ $(PDN_DIR)/pdn.odb flow/scan_swap.py flow/plan.py -- $(PNR_SETTINGS)
@@ -141,6 +150,12 @@ $(FINAL_DIR)/ntd.odb: $(BUILD)/final.inputs
 $(FINAL_DIR)/ntd.gds: $(FINAL_DIR)/ntd.odb flow/gds.py
 	$(call run,$(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/ntd.def $@ $(TOP),$(FINAL_DIR)/gds.log)
 	@tail -n 1 $(FINAL_DIR)/gds.log
+
+# clock arrival at port registers and SRAMs on the final layout
+.PHONY: clock_report
+clock_report: $(FINAL_DIR)/ntd.odb flow/clock_report.tcl
+	$(call run,SOURCE=$(FINAL_DIR)/ntd.odb SPEF=$(FINAL_DIR)/ntd.spef REPORTS=$(FINAL_DIR)/reports $(OPENROAD_TCL) flow/clock_report.tcl,$(FINAL_DIR)/clock_report.log)
+	@cat $(FINAL_DIR)/reports/clock.rpt
 
 # hand-off views: layout, abstract, netlist, parasitics, constraints by mode
 # and a timing model for each corner

@@ -1,4 +1,4 @@
-include = "signoff/ntd.limits.toml"
+include = ["signoff/ntd.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -99,3 +99,8 @@ reason = "flops are swapped to scan flops after floorplanning and stitched into 
 what = "latch"
 names = ["u_scan_lockup"]
 reason = "lockup latch of scan chain 7 between its apb_clk and core_clk flops, open while apb_clk is low"
+
+# feed points for IR drop, generated from the power grid
+[[rebuilt]]
+committed = "signoff/bumps.toml"
+built = "build/ntd/pdn/bumps.toml"
