@@ -477,6 +477,12 @@ The outline grows with the real area of the trial synthesis, recorded in the run
 freeze. At the same area for each cell (0.18 um2), the design review's count of 60,000 to 70,000 cells would
 give about 275 x 138 um to 290 x 145 um. The regions below are drawn for the trial outline and scale with it.
 
+The RTL is frozen at the commit that added the port-recovery rules (f6a9697). Its netlist has 7,735 um2 of
+standard cells, 682 um2 more once the flops are swapped to scan flops, and the macros' 6,643 um2. At 46% with the
+width twice the height, and the height at the nearest multiple of 2.16 um, the core is 254.88 x 127.44 um
+(32,482 um2, 46.4%). The die adds 2.16 um on each side and is 259.20 x 131.76 um (34,152 um2). This outline
+is fixed. A later change to the RTL needs a reason from a report, a review or a failing test.
+
 Regions
 ^^^^^^^
 

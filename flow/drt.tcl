@@ -4,13 +4,20 @@ set reports $::env(REPORTS)
 
 # Decap and filler cells go in ahead of detailed routing, since cells
 # added after it can break spacing to its wires.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each gap takes cells of its neighbours' threshold voltage, since the
+# implant layers differ.
+set fill {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill
 global_connect
 check_placement -verbose
 
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $reports/drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
