@@ -33,6 +33,8 @@ def pixels(box):
 for inst in block.getInsts():
     if inst.getMaster().isBlock() or not inst.isPlaced():
         continue
+    if inst.getMaster().getName().startswith(("FILLER", "DECAP", "TAPCELL")):
+        continue
     box = plan.box_microns(block, inst.getBBox())
     column = int(((box[0] + box[2]) / 2 - die[0]) / bin_um)
     row = int(((box[1] + box[3]) / 2 - die[1]) / bin_um)

@@ -43,7 +43,7 @@ grt: $(GRT_DIR)/ntd.odb
 drt: $(DRT_DIR)/ntd.odb
 final: $(FINAL_DIR)/ntd.odb
 gds: $(FINAL_DIR)/ntd.gds
-picture: $(PLACE_DIR)/ntd.png
+picture: $(PLACE_DIR)/ntd.png $(FINAL_DIR)/ntd.png
 ir: $(IR_DIR)/ir.rpt
 
 # floorplan
@@ -171,6 +171,9 @@ views: $(FINAL_DIR)/ntd.gds $(FINAL_DIR)/ntd.odb flow/views.tcl $(PNR_SDC_FILES)
 	cp $(FINAL_DIR)/ntd.gds $(FINAL_DIR)/ntd.v $(FINAL_DIR)/ntd.spef $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
 
+$(FINAL_DIR)/ntd.png: $(FINAL_DIR)/ntd.odb flow/picture.py
+	$(call run,$(OPENROAD_PYTHON) flow/picture.py $< $@,$(FINAL_DIR)/picture.log)
+
 $(PLACE_DIR)/ntd.png: $(PLACE_DIR)/ntd.odb flow/picture.py
 	$(call run,$(OPENROAD_PYTHON) flow/picture.py $< $@,$(PLACE_DIR)/picture.log)
 
@@ -201,11 +204,6 @@ check_floorplan_fails: $(PLACE_DIR)/ntd.odb
 	@grep "^FAIL" $(CHECK_DIR)/broken.log
 
 early_place: $(PLACE_DIR)/ntd.odb
-cts: $(CTS_DIR)/ntd.odb
-grt: $(GRT_DIR)/ntd.odb
-drt: $(DRT_DIR)/ntd.odb
-final: $(FINAL_DIR)/ntd.odb
-gds: $(FINAL_DIR)/ntd.gds
 	signoff run signoff/ntd.toml --early $< --out build/signoff/early_place
 
 # constraints that match nothing, unconstrained endpoints and illegal macros
