@@ -29,7 +29,7 @@ early: $(SYNTH_DIR)/$(TOP).v
 
 # sign-off: the layout and views from a clean checkout, the command, and the
 # project's own checks, each run whatever the others gave
-signoff: gds views clock_report
+signoff: gds views clock_report $(BUILD)/pdn/bumps.toml
 	@status=0; \
 	signoff run signoff/ntd.toml --out build/signoff/ntd || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \

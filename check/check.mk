@@ -2,6 +2,7 @@
 # default, and the placed one (build/ntd/place/ntd.odb) has the same netlist
 # up to buffers and the clock tree.
 CHECK_ODB ?= $(BUILD)/final/ntd.odb
+UTILIZATION_ODB ?= $(BUILD)/swap/swap.odb
 OWN_CHECK_DIR = $(BUILD)/check
 CHECK_NETLIST = $(OWN_CHECK_DIR)/ntd.v
 CHECK_CELLS = $(OWN_CHECK_DIR)/cells.v
@@ -100,13 +101,13 @@ vt_share_fails:
 # core utilization against the floorplan's target
 utilization:
 	@mkdir -p $(OWN_CHECK_DIR)
-	$(call run,$(OPENROAD_PYTHON) check/utilization.py $(CHECK_ODB) flow/floorplan.toml $(OWN_CHECK_DIR)/utilization.rpt,$(OWN_CHECK_DIR)/utilization.log)
+	$(call run,$(OPENROAD_PYTHON) check/utilization.py $(UTILIZATION_ODB) flow/floorplan.toml $(OWN_CHECK_DIR)/utilization.rpt $(CHECK_ODB),$(OWN_CHECK_DIR)/utilization.log)
 	@cat $(OWN_CHECK_DIR)/utilization.rpt
 
 # The check must fail on a copy whose core is cut to 80% of its width.
 utilization_fails:
 	@mkdir -p $(OWN_CHECK_DIR)
-	$(call run,$(OPENROAD_PYTHON) check/break_database.py core $(CHECK_ODB) $(OWN_CHECK_DIR)/utilization_broken.odb,$(OWN_CHECK_DIR)/utilization_break.log)
+	$(call run,$(OPENROAD_PYTHON) check/break_database.py core $(UTILIZATION_ODB) $(OWN_CHECK_DIR)/utilization_broken.odb,$(OWN_CHECK_DIR)/utilization_break.log)
 	@grep "^break_database" $(OWN_CHECK_DIR)/utilization_break.log
 	@if $(OPENROAD_PYTHON) check/utilization.py $(OWN_CHECK_DIR)/utilization_broken.odb flow/floorplan.toml $(OWN_CHECK_DIR)/utilization_broken.rpt \
 	  > $(OWN_CHECK_DIR)/utilization_broken.log 2>&1; then \

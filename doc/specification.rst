@@ -638,6 +638,17 @@ clock arrival plus its clock-to-output delay and wire delay is at least the macr
 Clocking the macro early by the shortfall removes chains of hold buffers on its inputs. The short registered
 paths into the macro can spare that much setup margin, and the read path out of it gains the same amount.
 
+The bound on the other side is hold out of the macro. Its read data leaves 218 ps after its clock, 196 ps with
+the early derate of a typical-only view, so a macro clocked more than about 170 ps ahead of the registers that
+take its data would miss their hold. The tree therefore aims at a lead of 60 ps at FF, which is about 100 ps at
+SS. Each macro's clock pin is driven by a BUFx8 of its own beside the macro, since its 25 fF would slow any net
+of the tree. That buffer is fed from the ungated ``core_clk`` tree, at the buffer whose arrival, with about
+0.55 ps for each um of wire to the macro at FF, comes nearest the target. The clock report of the flow gives
+each macro's lead at both corners.
+
+The tree builder uses LVT buffers (BUFx4 to BUFx12), and the clock wires are estimated at the resistance of M5,
+where they run, rather than the platform's default for clock nets.
+
 Port budgets
 ^^^^^^^^^^^^
 
