@@ -74,3 +74,27 @@ mapped as a ripple of carry cells.
 
    -428.6    ntd            u_requant      u_requant.stage1_value_q[0][61]$_DFF_P_/D
    -422.8    ntd            u_requant      u_requant.stage1_value_q[0][63]$_DFF_P_/D
+
+Third CI run, with coverage
+---------------------------
+
+:Run: ci-3, 2026-12-20 05:10 to 05:27 UTC
+:Commit: 3089cc1, ``ROWS = 3``, the frozen RTL
+
+The same command, in a fresh clone with an empty ``HOME``, after the port-recovery rules changed the RTL and
+coverage joined the function step. It took 17 minutes and ended ``ci: 3 passed, 0 failed``. The mutant score is
+25 of 30, one short of the bar, and stands in ``signoff/pending`` with its survivors' reasoning, so the step is
+open and passes. The lock check has nothing to compare in a clone that stands alone.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  coverage     3 of 3 items passed, 70 s
+   PASS  bench        16 of 16 items passed, 72 s
+   OPEN  mutants      1 of 2 items passed, 394 s
+   OPEN  goals        3 of 4 items passed, 0 s
+
+The two survivors that are new in this draw change nothing that a port shows. ``u_seq.step_q[2]`` held at 0
+while the pass engine idles acts where the counter is already 0, since every pass ends by wrapping it from 31.
+The inverted reset value of ``u_seq.abort_seen_q`` is used only in an AND with ``CTRL.ABORT``, which the same core
+reset clears, and the flag takes that bit's value in the first cycle after the reset. Neither is proved.

@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something. Times are UTC. A commit marked "working tree" ran on RTL that was
 committed later in the named commit's form, so its figures are not reproducible from a commit. WNS and TNS are
 setup at SS (0.63 V, 100 C) with 5% derates, the clock's uncertainty, ideal clocks, parasitics estimated from
-placement and ``scan_en`` held low as in the sign-off mode ``func``. Hold, global-route overflow and DRC come
-after the clock tree and routing, which no run has reached yet.
+placement and ``scan_en`` held low as in the sign-off mode ``func``, except for pass1, whose figures are
+sign-off's on the extracted layout (worst of all modes and corners). Hold is the worst hold slack, DRC the
+router's violations at the end of detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +155,39 @@ after the clock tree and routing, which no run has reached yet.
      - not run
      - not run
      - 46.4%, 62,683 cells
+   * - route-trial
+     - 12-20 04:20
+     - deb6eb0, flow stages in the working tree
+     - 3
+     - global route
+     - +5.5
+     - 0.0
+     - +1.3 ps
+     - 0
+     - not run
+     - 73,125 cells, stopped at detailed route
+   * - ci-3
+     - 12-20 05:10
+     - 3089cc1
+     - 3
+     - detailed placement
+     - -5.9
+     - -0.01
+     - not run
+     - not run
+     - not run
+     - 46.4%, 63,088 cells
+   * - pass1
+     - 12-20 04:48 to 08:42
+     - 41ba9be (RTL f6a9697)
+     - 3
+     - sign-off
+     - -14.6
+     - -0.01
+     - +2.1 ps
+     - 0
+     - 0
+     - 46.4% frozen, 51% laid out, 72,186 cells
 
 Records
 -------
@@ -166,4 +200,6 @@ rows-1              ``rows.rst``, the ``ROWS`` study and choice
 place-1, place-2    ``floorplan.rst``, ``place.rst`` and ``ir_trial.rst``, floorplan, first placements, trial IR
 ci-1, ci-2          ``ci.rst``, the CI target from a clean clone
 timing-base to r6   ``timing.rst``, placed timing closure; ``place.rst`` holds the final placement
+ci-3                ``ci.rst``, the CI target with coverage on the frozen RTL
+route-trial, pass1  ``pass1.rst``, the first full pass to GDS and sign-off; ``layout.png``, ``signoff.csv``
 =================== ==========================================================================================

@@ -100,6 +100,11 @@ what = "latch"
 names = ["u_scan_lockup"]
 reason = "lockup latch of scan chain 7 between its apb_clk and core_clk flops, open while apb_clk is low"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register map ignores the two low address bits, and no register holds these write-data bits, which are reserved in every register and ignore writes"
+
 # feed points for IR drop, generated from the power grid
 [[rebuilt]]
 committed = "signoff/bumps.toml"

@@ -1,0 +1,17 @@
+name,figure,value
+ntd,bench_passthrough_cycles,2
+ntd,bench_turnaround_cycles,5
+ntd,bench_wave_cycles,3168
+ntd,cell_area_um2,9703.4
+ntd,core_area_um2,32481.9
+ntd,die_area_um2,34152.2
+ntd,excepted_endpoints,260
+ntd,exceptions,8
+ntd,hold_slack_ns,0.002063
+ntd,max_delays_ns,0.889
+ntd,period_ns,0.889
+ntd,power_mw,57.1205
+ntd,setup_slack_ns,-0.014552
+ntd,synth_cells,60609
+ntd,timed_endpoints,40204
+ntd,wire_length_um,596602

@@ -8,54 +8,59 @@ the result port. Tile, activation and weight buffers are ping-ponged in six SRAM
 gather and weights are hidden behind the current wave's compute. The block also carries the load/store unit's
 272-bit shared-memory return bus from its west edge to its east edge through two register ranks.
 
-![Placed block, cell density in 2 um squares, macros in blue](runs/place.png)
+![Routed block, cell density in 2 um squares without fill, macros in blue](runs/layout.png)
 
-The block is **not signed off**. It is placed, not routed: the first full pass (clock tree, routing, GDS,
-sign-off in every mode) is open, and the figures below come from the RTL bench and from placement.
+The block is **not signed off**. The first full pass took the frozen RTL to a routed GDS and ran the whole
+sign-off on it (run pass1, commit 41ba9be, RTL of f6a9697). It ended SIGNOFF FAIL with 22 checks passed and four
+open items, each listed in `signoff/pending`. The RTL and the outline are frozen.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Wave time, cycles | `G x 288` (3,168 at `ROWS = 3`); locked goal 2,304 | 3,168 | bench workload, 0f9e3d4 |
-| Turnaround, cycles | at most 8 | 5 | bench workload and turnaround, 0f9e3d4 |
-| Pass-through latency, cycles | exactly 2 | 2 | bench passthrough, 0f9e3d4 |
-| Bench runs | all pass | 12 of 12 | `make bench`, 0f9e3d4 |
-| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 95% (19 of 20) | ci-2, 1c15d40 |
-| Cells | about 50,000 (limit 150,000 synthesised) | 62,683 synthesised, 68,427 placed with 3,731 taps and the repair buffers | timing-r6, 0f9e3d4 |
-| Setup WNS at SS, placed, ideal clocks, mode `func` | within 5% of 889 ps (-44 ps) | -27.1 ps (TNS -0.14 ns, 11 endpoints) | timing-r6, 0f9e3d4 |
-| Utilization | 46% | 46.4% of 259.2 x 129.6 um | timing-r6, 0f9e3d4 |
-| SLVT share | at most 28% of cells | 6.3% synthesised, 2.4% placed | timing-r6, 0f9e3d4 |
-| Static IR drop, trial | at most 3% per rail | 2.60% (at `ROWS = 4`, before the clock tree) | trial IR, runs/ir_trial.rst |
-| Hold at SS and FF, routing, DRC, LVS, IR at sign-off | clean | not run | first full pass, open |
+| Wave time, cycles | `G x 288` (3,168 at `ROWS = 3`); locked goal 2,304 | 3,168 | pass1, 41ba9be |
+| Turnaround, cycles | at most 8 | 5 | pass1, 41ba9be |
+| Pass-through latency, cycles | exactly 2 | 2 | pass1, 41ba9be |
+| Bench runs, RTL and both netlists | all pass | 12 of 12 on RTL, 24 of 24 on the netlists | pass1, 41ba9be |
+| Coverage | 90% of lines and branches | passed (3 of 3) | pass1, 41ba9be |
+| Mutants | 85% of 30, 70% of 20 control | 83.3% (25 of 30), 95% (19 of 20) | pass1, 41ba9be |
+| Cells | about 50,000 (limit 150,000 synthesised) | 60,609 synthesised (sign-off's count), 72,186 laid out | pass1, 41ba9be |
+| Setup at SS, extracted, both modes | slack at least 0 | -14.6 ps at `res_data[0]` alone | pass1, 41ba9be |
+| Hold at SS and FF | slack at least 0 | +2.1 ps | pass1, 41ba9be |
+| Utilization at RTL freeze | 46% | 46.4% of 254.88 x 127.44 um | pass1, 41ba9be |
+| SLVT share | at most 28% of cells | 10.6% | pass1, `make own_checks` |
+| Port registers against mean clock arrival | within 30 ps | 25 ps at most | pass1, `make clock_report` |
+| Static IR drop, bumps at 50 um | at most 3% per rail | 1.28% (VDD) | pass1, 41ba9be |
+| Slew, capacitance, fanout | Liberty's limits | 62 to 95 pins over 320 ps slew | pass1, 41ba9be |
+| Routing, DRC, LVS | clean | router 0 violations; DRC and LVS pass | pass1, 41ba9be |
+| Scan shift through eight chains | every chain | 8 chains of 1,170 flops shift | pass1, `make own_checks` |
+| Four-state outputs after reset | no X | none | pass1, `make own_checks` |
 
 ## Closed and open
 
-Closed: the specification, interface and design review table (`doc/`), the bit-exact reference model and its
-cases (`model/`, `tests/cases/`), the full-size RTL (`rtl/`), the self-checking testbench of twelve runs (`tb/`),
-constraints for the modes `func` and `shift` (`flow/constraints/`), synthesis, floorplan, power grid, scan swap
-and eight stitched chains, placement, and the CI that runs the bench, the mutants and the flow through placement
-with its checks.
+Closed: the specification, interface and design review table (`doc/`), including the port-recovery rules for
+a core reset, a stray beat ahead of a weight phase and the gather abort; the reference model and its cases; the
+RTL, frozen at f6a9697 with its outline (core 254.88 x 127.44 um, die 259.20 x 131.76 um); the testbench of
+twelve runs; constraints for the modes `func` and `shift`; synthesis, floorplan, power grid, scan swap and
+eight stitched chains with a lockup latch; placement, clock trees with the SRAM clock pins on taps that lead
+the registers, global and detailed routing, fill, the final database, GDS by KLayout and the hand-off views;
+the project's own checks; and CI with coverage.
 
-Open, each with its figure in `signoff/pending` where sign-off judges it:
+Open, each with its figure in `signoff/pending`:
 
-- The wave-time goal of 2,304 cycles is locked for four texel rows. `ROWS` is 3, the size nearest the planned
-  50,000 cells in the trial synthesis, so the wave takes 3,168 cycles, which is `G x 288` as the requirements
-  state it for three rows.
-- Placed timing meets the target of -44 ps but not zero: 11 endpoints fail by up to 27.1 ps, among them
-  `scan_out[7]` (-23 ps), whose chain ends at the east edge while its pin is on the south edge. Timing repair
-  after the clock tree, which has not run, is the planned fix.
-- The trial IR analysis (2.60% worst) ran on the earlier four-row placement and was not repeated at three rows.
-  Sign-off's IR check has no bump positions in `signoff/ntd.toml` yet, so it would feed every M9 pin.
-- Four of the thirty drawn mutants and one of the twenty control mutants survive (act0 and tile1 write
-  enables stuck high, an APB restart term, a read-back row bit, an extra slab read); `runs/ci.rst` gives the
-  reasoning, which is not a proof.
-- Coverage, gate-level simulation, equivalence and crossings are not in CI yet. Gate-level simulation of the
-  synthesised netlist passed all twelve runs once (timing-r5 and r6); its final-netlist half waits for the
-  routed database, and the others have not run.
-- Clock trees, routing, GDS and the whole sign-off run have not been done. Hold, slew, antenna, DRC, LVS,
-  power and sign-off IR are unmeasured.
-- The outline is not frozen and the RTL is not frozen.
+- One output, `res_data[0]`, misses setup by 14.6 ps at SS, behind a read select of 76 loads.
+- 62 to 95 pins exceed the 320 ps slew limit, since no repair runs after detailed routing, and 85 ports have no
+  buffer, since the flow inserts none.
+- The `rtl` check finds 97 registers that differ, all in `u_requant.stage1_value_q`, which synthesis renamed
+  into two wide words. Equivalence of the final and synthesised netlists passes, and so does the bench on both.
+- 25 of 30 mutants are caught, one short of the bar. The five survivors change nothing at the ports by
+  reasoning (`runs/ci.rst`), which is not a proof.
+- The wave-time goal of 2,304 cycles is locked for four texel rows, and `ROWS` is 3.
+- `make signoff` has not run as one command from a clean checkout. Its parts ran in one checkout in turn.
+
+The next pass is an ECO stage on the routed database for the slew and the one output path, port buffers at
+placement, and register names kept through synthesis. Flat timing across a hierarchy does not apply, since the
+block has one level. `runs/pass1.rst` records the pass, `runs/runs.rst` every run.
 
 ## Building and testing
 
@@ -63,20 +68,24 @@ The test command, run by CI, is
 
     make ci
 
-It runs the reference model's own tests, `signoff run signoff/ntd.toml --only lock,design,bench,goals,mutants`, and,
-side by side, the flow through placement (`make place`) with its checks (`flow_checks`, `check_floorplan`, each
-also run once on a deliberately broken copy that must fail) and `signoff run --early` on the placed database. It
+It runs the reference model's tests, `signoff run signoff/ntd.toml --only lock,design,bench,goals,mutants,coverage`,
+and, side by side, the flow through placement with its checks (`flow_checks`, `check_floorplan`, each also
+run once on a deliberately broken copy that must fail) and `signoff run --early` on the placed database. It
 ends with a line `ci: N passed, N failed`.
 
-Other targets: `make synth`, `make rows` (the trial synthesis at three sizes), `make floorplan pdn swap place`,
-`make picture`, `make ir` (trial IR drop), `make bench`. Stages rerun only when the content of their inputs
-changes. `build/` holds every result and is never committed.
+`make` builds the routed GDS from a clean checkout (about three hours at eight threads, most of it in detailed
+routing). `make signoff` builds the GDS, the hand-off views and the clock report, then runs the command and the
+own checks. Other targets: `make synth floorplan pdn swap place cts grt drt final gds`, `make views` (GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, in `build/ntd/views`), `make clock_report`,
+`make own_checks` (scan shift, four-state simulation, SLVT share and utilization, each with a twin that must
+fail on a broken copy), `make bumps`, `make picture`, `make bench`. Stages rerun only when the content of their
+inputs changes. `build/` holds every result and is never committed.
 
 ## Tools
 
 The project needs the `signoff` command (version 1.6d), which is its sign-off: only SIGNOFF PASS is signed off.
-It also needs OpenROAD, Yosys with `read_slang`, Verilator, Python 3 and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, read where it lies.
+It also needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module, Python 3
+and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, read where it lies.
 
 ## Layout of the repository
 
@@ -87,6 +96,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, read where it lies.
 | `tb/` | the testbench |
 | `model/` | the reference model, its tests and the case generator |
 | `tests/cases/` | bench input and expected files, generated by `model/gen_cases.py` |
-| `flow/` | synthesis, constraints, floorplan, power grid, scan, placement and checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `runs/` | the runs table, a record of each run that decided something, the layout picture |
+| `flow/` | synthesis, constraints, floorplan, power grid, scan, placement, clock tree, routing, views and checks |
+| `check/` | the project's own checks on the final layout and the RTL |
+| `signoff/` | sign-off configuration, the locked limits, the bump feed points and the pending list |
+| `runs/` | the runs table, a record of each run that decided something, the layout pictures, `signoff.csv` |
