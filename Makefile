@@ -31,7 +31,7 @@ early: $(SYNTH_DIR)/$(TOP).v
 # project's own checks, each run whatever the others gave
 signoff: gds views clock_report $(BUILD)/pdn/bumps.toml
 	@status=0; \
-	signoff run signoff/ntd.toml --out build/signoff/ntd || status=1; \
+	signoff run signoff/ntd.toml -j 8 --out build/signoff/ntd || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
