@@ -98,3 +98,14 @@ The two survivors that are new in this draw change nothing that a port shows. ``
 while the pass engine idles acts where the counter is already 0, since every pass ends by wrapping it from 31.
 The inverted reset value of ``u_seq.abort_seen_q`` is used only in an AND with ``CTRL.ABORT``, which the same core
 reset clears, and the flag takes that bit's value in the first cycle after the reset. Neither is proved.
+
+Fourth CI run, after the first full pass
+----------------------------------------
+
+:Run: ci-4, 2026-12-20 08:44 to 09:02 UTC
+:Commit: 89f9e5f
+
+The clean-clone run after the first full pass took 18 minutes and ended ``ci: 3 passed, 0 failed``. It was the
+first to run ``signoff --early`` on the placed database, which an edit of the stage targets had left without its
+recipe in ci-3 (make printed "Nothing to be done for 'early_place'"). The placed utilization, with the repair
+buffers, is 48.0% of the frozen 254.9 x 127.4 um core.

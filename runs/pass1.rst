@@ -137,11 +137,25 @@ mean arrival at both corners (limit 30 ps), and the SRAMs 47 to 82 ps ahead of i
 driving cells), the netlist, the SPEF and the SDC of both modes. Flat timing across levels does not apply to a
 block of one level.
 
+After the unread inputs were allowed and the open items listed, ``make signoff`` ran the command again on the
+same layout (run pass1-signoff, 09:00 to 09:28 UTC, eight checks at a time, beside a CI run):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 74 s
+   OPEN  electrical   6 of 13 items passed, 511 s
+   OPEN  slack        35 of 36 items passed, 514 s
+   OPEN  mutants      1 of 2 items passed, 1880 s
+   OPEN  rtl          5 of 6 items passed, 1976 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN ntd (not signed off): 24 passed; open: mutants, rtl, slack, electrical, goals; not applicable: lock, frozen, antenna, levels, faults
+
 Not checked
 -----------
 
-* ``make signoff`` as one command from a clean checkout did not run: the stages ran as ``make gds``, then the
-  command, then ``make clock_report own_checks views``, in the same checkout.
+* ``make signoff`` as one command from a clean checkout did not run. The stages ran as ``make gds``, then the
+  command, then ``make clock_report own_checks views``, in the same checkout. ``make signoff`` then ran there
+  at commit f038047, with the stages already built, and ended as below; the own checks passed again.
 * DRC ran on 73 of 364 windows, as the command draws them.
 * The hold buffers were not reduced. The flow repairs hold with a 10 ps margin at the tree, which the count
   above reflects.

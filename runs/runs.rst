@@ -188,6 +188,28 @@ router's violations at the end of detailed routing.
      - 0
      - 0
      - 46.4% frozen, 51% laid out, 72,186 cells
+   * - ci-4
+     - 12-20 08:44
+     - 89f9e5f
+     - 3
+     - detailed placement
+     - -5.9
+     - -0.01
+     - not run
+     - not run
+     - not run
+     - 48.0% placed, 63,088 cells
+   * - pass1-signoff
+     - 12-20 09:00
+     - f038047
+     - 3
+     - sign-off
+     - -14.6
+     - -0.01
+     - +2.1 ps
+     - 0
+     - 0
+     - same layout as pass1
 
 Records
 -------
@@ -200,6 +222,7 @@ rows-1              ``rows.rst``, the ``ROWS`` study and choice
 place-1, place-2    ``floorplan.rst``, ``place.rst`` and ``ir_trial.rst``, floorplan, first placements, trial IR
 ci-1, ci-2          ``ci.rst``, the CI target from a clean clone
 timing-base to r6   ``timing.rst``, placed timing closure; ``place.rst`` holds the final placement
-ci-3                ``ci.rst``, the CI target with coverage on the frozen RTL
+ci-3, ci-4          ``ci.rst``, the CI target with coverage on the frozen RTL
 route-trial, pass1  ``pass1.rst``, the first full pass to GDS and sign-off; ``layout.png``, ``signoff.csv``
+pass1-signoff       ``pass1.rst``, ``make signoff`` on the same layout after the pending list was completed
 =================== ==========================================================================================

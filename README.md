@@ -11,8 +11,10 @@ gather and weights are hidden behind the current wave's compute. The block also 
 ![Routed block, cell density in 2 um squares without fill, macros in blue](runs/layout.png)
 
 The block is **not signed off**. The first full pass took the frozen RTL to a routed GDS and ran the whole
-sign-off on it (run pass1, commit 41ba9be, RTL of f6a9697). It ended SIGNOFF FAIL with 22 checks passed and four
-open items, each listed in `signoff/pending`. The RTL and the outline are frozen.
+sign-off on it (run pass1, commit 41ba9be, RTL of f6a9697). `make signoff` then ran the command again on the
+same layout with the pending list of commit f038047 and ended SIGNOFF OPEN: 24 checks passed, and slack,
+electrical, rtl, mutants and goals are open, each with its figure in `signoff/pending`. The RTL and the outline
+are frozen.
 
 ## Targets and results
 
@@ -56,7 +58,8 @@ Open, each with its figure in `signoff/pending`:
 - 25 of 30 mutants are caught, one short of the bar. The five survivors change nothing at the ports by
   reasoning (`runs/ci.rst`), which is not a proof.
 - The wave-time goal of 2,304 cycles is locked for four texel rows, and `ROWS` is 3.
-- `make signoff` has not run as one command from a clean checkout. Its parts ran in one checkout in turn.
+- `make signoff` ran as one command only in the pass's own checkout, after its stages were built, and not from
+  a clean checkout.
 
 The next pass is an ECO stage on the routed database for the slew and the one output path, port buffers at
 placement, and register names kept through synthesis. Flat timing across a hierarchy does not apply, since the
