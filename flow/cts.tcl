@@ -4,6 +4,7 @@ read_db $::env(SOURCE)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFHx4* SDFL* DFFL* ICG*}
+source [file dirname [info script]]/repair_limits.tcl
 
 # The clock wires run on M5 and above, which has a third of the resistance
 # that the platform assumes for clock nets.
@@ -35,16 +36,19 @@ source [file dirname [info script]]/sram_clock.tcl
 # port budgets against the built tree, then repair
 estimate_parasitics -placement
 read_sdc $::env(SDC)
+source [file dirname [info script]]/repair_limits.tcl
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # Hold repair may use the delay cells, which the platform bars with the
-# other fractional-drive cells. The margin covers what routing took from hold
-# in the first full pass (about 3 ps), and the routed design's own repair
-# takes the rest.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+# other fractional-drive cells. The margin is set from run closure's own
+# error between estimate and extraction: of the 3,439 FF endpoints that the
+# tree's estimate put within 10 ps, the routed layout read 10.7 ps worse at
+# the 99.9th percentile (11.7 ps at worst), and the global-route estimate
+# 6.5 ps worse at the 99.9th. The same margin as at global route leaves that
+# stage to mend only what the route's estimate moves.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

@@ -6,6 +6,7 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFHx4* SDFL* DFFL* ICG*}
+source [file dirname [info script]]/repair_limits.tcl
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
@@ -97,31 +98,77 @@ foreach inst [$block getInsts] {
     dict set changed_insts $name 1
   }
 }
+# A cell that the repair placed sits where a filler stood, beside cells whose
+# wires reach their pins from above; those neighbours' nets are routed again
+# too, so that the router finds their pin access anew against the new cell.
+# Clock nets keep their wires, since their delays set hold.
+proc inst_box {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set reach [ord::microns_to_dbu 0.5]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  lassign [inst_box $inst] xl yl xh yh
+  dict lappend rows $yl [list $xl $xh $inst]
+}
+set neighbours [dict create]
+foreach name [dict keys $changed_insts] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  lassign [inst_box $inst] xl yl xh yh
+  if {![dict exists $rows $yl]} {
+    continue
+  }
+  foreach entry [dict get $rows $yl] {
+    lassign $entry nxl nxh other
+    if {$nxh >= $xl - $reach && $nxl <= $xh + $reach} {
+      dict set neighbours [$other getName] 1
+    }
+  }
+}
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
 set rerouted 0
+set beside 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   set touched [expr {![dict exists $before_terms $name] || [dict get $before_terms $name] ne [terminals $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
+  set near 0
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if {[dict exists $changed_insts $inst_name]} {
+      set touched 1
+      break
+    }
+    if {[dict exists $neighbours $inst_name] && [$net getSigType] ne "CLOCK"} {
+      set near 1
     }
   }
-  if {$touched} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  if {$touched || $near} {
+    destroy_wire $net
     incr rerouted
+    if {!$touched} {
+      incr beside
+    }
   }
 }
 set stream [open $reports/eco.rpt a]
-puts $stream "cells changed, added or moved [dict size $changed_insts], nets routed again $rerouted"
+puts $stream "cells changed, added or moved [dict size $changed_insts], nets routed again $rerouted ($beside of them beside a changed cell)"
 close $stream
 
 # fill, then the changed nets
@@ -135,14 +182,70 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
+# The placed repair is kept, so that a stopped route can start again here.
+write_db $reports/placed.odb
+
 # The router takes the existing wires as its start and checks every tile
-# again, so it runs only when the repair changed something.
+# again, so it runs only when the repair changed something. A route that
+# stops on a pin without an access point (DRT-1231) starts again with the
+# wires of that pin's net and of the nets of every cell within 2 um of the
+# pin destroyed, at most twice.
+proc pin_neighbour_nets {block pin_name} {
+  set nets {}
+  set slash [string last "/" $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance for pin $pin_name"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no net on pin $pin_name"
+  }
+  lappend nets [$iterm getNet]
+  set box [$iterm getBBox]
+  set reach [ord::microns_to_dbu 2.0]
+  set xl [expr {[$box xMin] - $reach}]
+  set yl [expr {[$box yMin] - $reach}]
+  set xh [expr {[$box xMax] + $reach}]
+  set yh [expr {[$box yMax] + $reach}]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$obox xMax] < $xl || [$obox xMin] > $xh || [$obox yMax] < $yl || [$obox yMin] > $yh} {
+      continue
+    }
+    foreach oterm [$other getITerms] {
+      set onet [$oterm getNet]
+      if {$onet ne "NULL" && ![$onet isSpecial] && [$onet getSigType] ne "CLOCK"} {
+        lappend nets $onet
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 if {[dict size $changed_insts] > 0 || $rerouted > 0} {
-  detailed_route \
-    -output_drc $reports/drc_eco.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/drc_eco.rpt -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt > 2 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+      error $message
+    }
+    set nets [pin_neighbour_nets $block $pin_name]
+    foreach net $nets {
+      destroy_wire $net
+    }
+    set stream [open $reports/eco.rpt a]
+    puts $stream "route attempt $attempt stopped: $message; routing again with [llength $nets] more nets without wires"
+    close $stream
+  }
 }
 
 # The final stage extracts the repaired layout and reports its timing.

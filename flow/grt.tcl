@@ -6,6 +6,7 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFHx4* SDFL* DFFL* ICG*}
+source [file dirname [info script]]/repair_limits.tcl
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 set reports $::env(REPORTS)
 
@@ -29,10 +30,14 @@ close $stream
 # repair against global-route parasitics
 # The route is mended incrementally. A full second route moved the clock
 # nets, and with them hold slack by up to 15 ps, after hold was repaired.
+# The hold margin covers the error of this estimate: in run closure, of the
+# 2,144 FF endpoints that it put between 2 and 10 ps, the extracted routed
+# layout read 6.9 ps worse at the 99th percentile and 9.8 ps at the 99.9th
+# (also the worst); at 3 ps, 31 endpoints failed at FF after routing.
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,9 +1,12 @@
 set_thread_count $::env(THREADS)
-source [file dirname [info script]]/libraries.tcl
+# Both corners: the loads' pin capacitance is about a quarter higher at FF,
+# so a long net's far loads see more slew there than at SS.
+source [file dirname [info script]]/corners.tcl
 read_db $::env(SOURCE)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFHx4* SDFL* DFFL* ICG*}
+source [file dirname [info script]]/repair_limits.tcl
 
 # port buffers
 # Each port meets one buffer at its pin, so that the block's port timing

@@ -91,7 +91,7 @@ $(SWAP_DIR)/swap.odb: $(BUILD)/swap.inputs
 
 # placement, with the chains stitched between global and detailed placement
 $(BUILD)/place.inputs: FORCE $(SWAP_DIR)/swap.odb
-	@$(PYTHON) flow/stamp.py $@ $(SWAP_DIR)/swap.odb $(PNR_SDC_FILES) flow/libraries.tcl flow/gpl.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(SWAP_DIR)/swap.odb $(PNR_SDC_FILES) flow/libraries.tcl flow/corners.tcl flow/repair_limits.tcl flow/gpl.tcl \
 	  flow/scan_stitch.py flow/plan.py flow/floorplan.toml flow/place.tcl flow/report.tcl \
 	  -- $(PNR_SETTINGS) density=$(PLACE_DENSITY)
 
@@ -107,7 +107,7 @@ $(PLACE_DIR)/ntd.odb: $(BUILD)/place.inputs
 # clock trees, with the SRAM clock pins hung on the register tree, then
 # setup and hold repair at both corners
 $(BUILD)/cts.inputs: FORCE $(PLACE_DIR)/ntd.odb
-	@$(PYTHON) flow/stamp.py $@ $(PLACE_DIR)/ntd.odb $(PNR_SDC_FILES) flow/corners.tcl flow/cts.tcl flow/report.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(PLACE_DIR)/ntd.odb $(PNR_SDC_FILES) flow/corners.tcl flow/repair_limits.tcl flow/cts.tcl flow/report.tcl \
 	  -- $(PNR_SETTINGS)
 
 $(CTS_DIR)/ntd.odb: $(BUILD)/cts.inputs
@@ -119,7 +119,7 @@ $(CTS_DIR)/ntd.odb: $(BUILD)/cts.inputs
 
 # global route, with repair against its parasitics
 $(BUILD)/grt.inputs: FORCE $(CTS_DIR)/ntd.odb
-	@$(PYTHON) flow/stamp.py $@ $(CTS_DIR)/ntd.odb $(PNR_SDC_FILES) flow/corners.tcl flow/grt.tcl flow/report.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(CTS_DIR)/ntd.odb $(PNR_SDC_FILES) flow/corners.tcl flow/repair_limits.tcl flow/grt.tcl flow/report.tcl \
 	  -- $(PNR_SETTINGS)
 
 $(GRT_DIR)/ntd.odb: $(BUILD)/grt.inputs
