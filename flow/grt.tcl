@@ -36,7 +36,11 @@ close $stream
 # (also the worst); at 3 ps, 31 endpoints failed at FF after routing.
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Buffer removal is left out: the buffers here split nets for fanout and slew,
+# and in the run after the fanout cap came in, setup repair with removal
+# stopped the incremental route with GRT-0229 (an edge usage of 65535, an
+# underflow) after 747 iterations.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
