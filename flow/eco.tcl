@@ -98,41 +98,6 @@ foreach inst [$block getInsts] {
     dict set changed_insts $name 1
   }
 }
-# A cell that the repair placed sits where a filler stood, beside cells whose
-# wires reach their pins from above; those neighbours' nets are routed again
-# too, so that the router finds their pin access anew against the new cell.
-# Clock nets keep their wires, since their delays set hold.
-proc inst_box {inst} {
-  set box [$inst getBBox]
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set reach [ord::microns_to_dbu 0.5]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  lassign [inst_box $inst] xl yl xh yh
-  dict lappend rows $yl [list $xl $xh $inst]
-}
-set neighbours [dict create]
-foreach name [dict keys $changed_insts] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  lassign [inst_box $inst] xl yl xh yh
-  if {![dict exists $rows $yl]} {
-    continue
-  }
-  foreach entry [dict get $rows $yl] {
-    lassign $entry nxl nxh other
-    if {$nxh >= $xl - $reach && $nxl <= $xh + $reach} {
-      dict set neighbours [$other getName] 1
-    }
-  }
-}
-
 proc destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -141,34 +106,27 @@ proc destroy_wire {net} {
 }
 
 set rerouted 0
-set beside 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   set touched [expr {![dict exists $before_terms $name] || [dict get $before_terms $name] ne [terminals $net]}]
-  set near 0
-  foreach iterm [$net getITerms] {
-    set inst_name [[$iterm getInst] getName]
-    if {[dict exists $changed_insts $inst_name]} {
-      set touched 1
-      break
-    }
-    if {[dict exists $neighbours $inst_name] && [$net getSigType] ne "CLOCK"} {
-      set near 1
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
     }
   }
-  if {$touched || $near} {
+  if {$touched} {
     destroy_wire $net
     incr rerouted
-    if {!$touched} {
-      incr beside
-    }
   }
 }
 set stream [open $reports/eco.rpt a]
-puts $stream "cells changed, added or moved [dict size $changed_insts], nets routed again $rerouted ($beside of them beside a changed cell)"
+puts $stream "cells changed, added or moved [dict size $changed_insts], nets routed again $rerouted"
 close $stream
 
 # fill, then the changed nets
@@ -230,7 +188,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 if {[dict size $changed_insts] > 0 || $rerouted > 0} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/drc_eco.rpt -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $reports/drc_eco.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
       break

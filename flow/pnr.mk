@@ -301,3 +301,21 @@ flow_checks_fails: $(PLACE_DIR)/ntd.odb
 	    { cat $(CHECK_DIR)/broken/flow_checks.log; echo "flow_checks.tcl did not fail $$rule on the broken layout"; exit 1; }; \
 	done
 	@grep "^FAIL" $(CHECK_DIR)/broken/flow_checks.log
+
+# error of the global route's estimate against the final layout's extracted
+# parasitics: hold slack by endpoint and slew, at SS and FF
+# The watched pins are the far loads of net9388 (160 loads), which broke the
+# slew limit at FF in run closure.
+CORRELATION_DIR = $(BUILD)/correlation
+CORRELATION_WATCH = _071374_/A1 _070103_/A1
+
+.PHONY: correlation
+correlation: $(GRT_DIR)/ntd.odb $(FINAL_DIR)/ntd.odb
+	@mkdir -p $(CORRELATION_DIR)
+	@for corner in SS FF; do \
+	  CORNER=$$corner KIND=estimate SOURCE=$(GRT_DIR)/ntd.odb OUT=$(CORRELATION_DIR)/estimate_$$corner WATCH="$(CORRELATION_WATCH)" \
+	    $(OPENROAD_TCL) flow/correlation.tcl > $(CORRELATION_DIR)/estimate_$$corner.log 2>&1 || { tail -n 20 $(CORRELATION_DIR)/estimate_$$corner.log; exit 1; }; \
+	  CORNER=$$corner KIND=routed SOURCE=$(FINAL_DIR)/ntd.odb SPEF=$(FINAL_DIR)/ntd.spef OUT=$(CORRELATION_DIR)/routed_$$corner WATCH="$(CORRELATION_WATCH)" \
+	    $(OPENROAD_TCL) flow/correlation.tcl > $(CORRELATION_DIR)/routed_$$corner.log 2>&1 || { tail -n 20 $(CORRELATION_DIR)/routed_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) flow/correlation.py $(CORRELATION_DIR)/estimate $(CORRELATION_DIR)/routed | tee $(CORRELATION_DIR)/correlation.rpt
