@@ -195,3 +195,58 @@ records in the runs table.
      - minor
      - Each macro has a halo of 2 um, and the coordinates were redrawn.
      - floorplan run
+
+Closure findings
+----------------
+
+The closing pass (run closure) was reviewed from its records, scripts and layout picture, with no flow run.
+Each row gives a finding, its severity, the change that answers it and the run or test that shows the answer.
+The runs are those of the runs table; Estimate against route and Release run record them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Hold was repaired to 3 ps at the tree and at global route, on estimated parasitics, and the extracted
+       routed layout read up to 10.6 ps worse on the same endpoints (-5.3 ps at FF): the margin lay below the
+       error of the estimate that it guards.
+     - serious
+     - The error was measured by endpoint on closure's databases (99.9th percentile 9.8 ps at FF between global
+       route and the routed layout), and both margins are now 10 ps.
+     - run corr-closure; run release, hold at SS and FF after routing and at sign-off
+   * - C2
+     - Placement loaded the SS corner only, and every slew miss was at FF, which is unusual.
+     - serious
+     - The misses were the far loads of one 160-load net, where the wire's resistance against the loads' pin
+       capacitance, about a quarter higher at FF, set the slew. Placement loads both corners, and the flow's
+       repair limits fanout to 40.
+     - run corr-closure (the net estimated and routed); run release, slew at sign-off
+   * - C3
+     - The ECO stage had to repair 137 cells and route 273 nets, where a production flow leaves it the last few
+       endpoints.
+     - major
+     - The pre-route margins follow the measured error (C1, C2). The eco stage stays for what is left.
+     - run release: 14 cells and 26 nets, for setup on fanout trees
+   * - C4
+     - The ECO route stopped with ``DRT-1231`` on an SRAM pin, cause unknown, and each of its iterations took
+       about 18 minutes.
+     - serious
+     - On windows the error came on pins of nets that the ECO had not touched, once the router ripped them up
+       in a later iteration; the stage now routes again in the same session with that pin's net and its
+       neighbours' nets unrouted. The full-die route could not converge for a second cause: 338 violations
+       between the clock nets' non-default rule and the rails, which the stage removes by dropping the rule
+       before the route.
+     - runs eco-win4 and eco-win5 (the error and the retry); run release (the eco stage ends with 0
+       violations in three iterations, 27 minutes of routing)
+   * - C5
+     - At a release the command counts the design's own bench alone: 24 of 30 by the closure record.
+     - major
+     - Each survivor was read against the interface. Those left change nothing that a legal stimulus at the
+       ports can show; they are written down as a release miss.
+     - run mut-own; the release bars of run release

@@ -276,6 +276,72 @@ router's violations at the end of detailed routing.
      - 0
      - 0
      - 71,515 cells, 50.4% laid out; SIGNOFF FAIL (hold, slew)
+   * - corr-closure
+     - 12-20 16:34
+     - dfc4009 scripts on closure's databases
+     - 3
+     - analysis
+     - n/a
+     - n/a
+     - FF error 99.9th pct -9.8 ps
+     - n/a
+     - n/a
+     - estimate against route by endpoint and pin
+   * - eco-nbr
+     - 12-20 16:40
+     - 09e06ac eco stage, closure's routed database
+     - 3
+     - ECO route, stopped
+     - +20.1 (routed)
+     - 0
+     - -5.3 ps before repair
+     - n/a
+     - 2,254 after iteration 1
+     - 137 cells, 806 nets routed again; stopped in iteration 2
+   * - mut-own
+     - 12-20 16:48
+     - 09e06ac, access bench left out
+     - 3
+     - mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 25 of 30 (83.3%), 19 of 20 control
+   * - release-grt1
+     - 12-20 16:43
+     - 09e06ac clean clone
+     - 3
+     - global route, stopped
+     - +5.0 (tree)
+     - 0
+     - +9.7 ps (tree)
+     - 0
+     - not run
+     - GRT-0229 in setup repair after 747 iterations
+   * - eco-win1 to 5
+     - 12-20 17:40
+     - closure's ECO repair in windows
+     - 3
+     - ECO route of a window
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 0, 0, open, DRT-1231, DRT-1231
+     - the retry routed eco-win4 to 2 boundary shorts
+   * - release
+     - 12-20 17:09
+     - ae3ca63 clean clone, then 31258bc, 2f5e0d4
+     - 3
+     - sign-off
+     - see release.rst
+     - 0
+     - see release.rst
+     - 0
+     - 0
+     - see release.rst
 
 Records
 -------
@@ -294,4 +360,7 @@ pass1-signoff       ``pass1.rst``, ``make signoff`` on the same layout after the
 base-2 to closure   ``closure.rst``, each open class to its cause, the trial runs, the detailed-route study and
                     the closing run from a clean clone; ``closure_reports.txt``, excerpts of its reports
 ci-5                ``closure.rst``, mutants with the access bench
+corr-closure        ``correlation.rst``, the estimate's error against the routed layout, and the margins set from it
+eco-nbr to release  ``release.rst``, the margins at global route, the ECO route's two causes, the run of record;
+                    ``release_reports.txt``, excerpts of its reports
 =================== ==========================================================================================
