@@ -7,8 +7,9 @@ builds what the chip reads: the GDS, the LEF abstract, Liberty at SS, TT and FF,
 SPEF and the SDC of the modes ``func`` and ``shift``. The ports, registers and transfer rules are specified in
 NTD interface, and the design in NTD specification.
 
-The block is not signed off. Each measured figure below names the run that produced it and stands in a table
-of its section. The runs are listed in Runs, and run closure is recorded in Closure pass.
+The block is signed off at release 1.0 (NTD release 1.0). Each measured figure below names the run that
+produced it and stands in a table of its section. The runs are listed in Runs, and run release is recorded in
+Release run.
 
 Outline
 -------
@@ -181,19 +182,19 @@ bump pads to the cells, so what the block leaves of the 3% is the share of the c
      - Run
    * - Lattice offset from the die's corner, and the farthest core point from a bump
      - (48, 48) um, 33.9 um
-     - closure
+     - release
    * - Feed points of each net
      - 63
-     - closure
+     - release
    * - Static drop, worst net
-     - 1.35% of the supply (9.4 mV)
-     - closure
+     - 1.35% of the supply (9.45 mV)
+     - release
    * - Share of the 3% limit that the block takes
      - 45% (1.35% of 3%)
-     - closure
+     - release
    * - Left to the chip
      - 1.65% of the supply
-     - closure
+     - release
 
 The drop rests on the power of section Power, which is an estimate.
 
@@ -244,35 +245,35 @@ macro. ``apb_clk`` has a small tree in the south-east.
      - Limit
      - Run
    * - ``core_clk`` insertion at its 9,295 registers, minimum, mean and maximum
-     - 268.5, 310.7, 386.8 ps
-     - 162.4, 183.9, 227.1 ps
+     - 271.3, 311.9, 386.8 ps
+     - 164.5, 184.9, 228.9 ps
      -
-     - closure
+     - release
    * - ``apb_clk`` insertion at its 66 registers, minimum, mean and maximum
-     - 81.5, 83.9, 94.5 ps
-     - 48.7, 50.5, 55.5 ps
+     - 81.4, 83.7, 95.0 ps
+     - 48.5, 50.3, 55.9 ps
      -
-     - closure
+     - release
    * - Port registers of each interface, largest distance from the mean arrival of their clock's registers
-     - 26.3 ps (latent)
-     - 17.5 ps (command)
-     - 30 ps
-     - closure
+     - 28.4 ps (latent)
+     - 18.8 ps (result)
+     - 44.45 ps (5% of the period, the sign-off bar)
+     - release
    * - Skew within the port registers of one interface
-     - 5.6 to 30.7 ps
-     - 4.0 to 24.9 ps
+     - 5.1 to 31.7 ps
+     - 3.6 to 25.1 ps
      -
-     - closure
+     - release
    * - SRAM clock pins, arrival
-     - 176.6 to 247.5 ps
-     - 113.5 to 143.4 ps
+     - 184.9 to 244.1 ps
+     - 120.4 to 140.1 ps
      -
-     - closure
+     - release
    * - SRAM clock pins, lead over the mean arrival of the ``core_clk`` registers
-     - 63.1 to 134.1 ps
-     - 40.5 to 70.4 ps
+     - 67.7 to 126.9 ps
+     - 44.8 to 64.5 ps
      - about 170 ps
-     - closure
+     - release
 
 Reference of the port budgets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -477,10 +478,10 @@ constrained in ``func`` as well, because it follows the last flip-flop of its ch
      - Run
    * - Flip-flops in each chain
      - 1,170
-     - closure
+     - release
    * - Scan shift simulation of the final netlist through the eight chains
      - passed
-     - closure
+     - release
 
 Power
 -----
@@ -503,25 +504,26 @@ themselves.
      - Value
      - Run
    * - Power of the block in the workload (estimate)
-     - 57.2 mW
-     - closure
+     - 57.4 mW
+     - release
    * - of which internal, switching and leakage
-     - 36.6, 7.3 and 0.9 mW
-     - closure
+     - 36.7, 7.3 and 0.9 mW
+     - release
    * - of which the SRAM macros, the clock network, sequential and combinational cells
-     - 31.4, 10.3, 10.1 and 5.4 mW
-     - closure
+     - 31.4, 10.3, 10.1 and 5.6 mW
+     - release
    * - Energy of the workload run (31.1 us)
-     - 1,781 nJ
-     - closure
+     - 1,786 nJ
+     - release
    * - Wave time in the workload
      - 3,168 cycles
-     - closure
+     - release
 
 Known limits and open items
 ---------------------------
 
-The block is not signed off. Each open sign-off item stands in the pending list with its figure.
+The block is signed off; the pending list is empty. The figures that leave little room, and the release bars'
+miss, are:
 
 .. list-table::
    :header-rows: 1
@@ -531,26 +533,22 @@ The block is not signed off. Each open sign-off item stands in the pending list 
      - Figure
      - Run
    * - Sign-off verdict on the final layout
-     - SIGNOFF FAIL, 26 checks passed, failed: slack (hold) and electrical (slew), both now pending, so the same
-       layout ends OPEN
-     - closure
+     - SIGNOFF PASS with the pending list empty (Release run, section Sign-off)
+     - release
+   * - Worst setup slack at SS, func
+     - +0.19 ps, ``u_gather.rotate_selects_q[50]`` to ``tile_wdata[162]``
+     - release
    * - Worst hold slack, both modes
-     - -5.3 ps at FF (31 endpoints) and -3.1 ps at SS (2), on the routed database without the ECO
-     - closure
-   * - Slew over Liberty's 320 ps
-     - 45 pins at FF and 1 at TT, worst 343.7 ps, on the loads of two nets
-     - closure
-   * - ECO stage
-     - repaired both (135 hold and 2 slew buffers); its route stopped with ``DRT-1231`` on an SRAM pin
-     - closure
-   * - Worst setup slack at SS, both modes
-     - +12.5 ps
-     - closure
+     - +1.2 ps at FF, +11.9 ps at SS
+     - release
+   * - Worst slew against Liberty's 320 ps
+     - 293.7 ps at SS, 265.7 ps at FF
+     - release
    * - Mutants caught
-     - 27 of 30 with the access bench, 24 of 30 (80%) by the design's own bench alone, which binds at a release
-     - closure
+     - 27 of 30 with the access bench; 25 of 30 (83.3%) by the design's own bench alone, which a release
+       counts: the release bars are not met (NTD release 1.0, section Release bars)
+     - release, mut-own
 
-The timing views are written from the database that was signed off, so they carry the hold and slew misses
-above.
+The timing views are written from the database that was signed off.
 A change of ``scan_en`` is timed in no sign-off mode (section Test). The power and the IR drop are estimates on
 the abstract SRAM models (section Power).

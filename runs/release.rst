@@ -37,8 +37,9 @@ stated otherwise.
      - closure's ECO repair (137 cells) before its route, cut to windows of 30 x 15 to 35 um, 2 or 4 threads
      - ``DRT-1231`` and the ECO route's violations where each takes minutes
    * - release
-     - 17:09
-     - ae3ca63 (global route), then 31258bc, then 2f5e0d4 (eco stage and after), clean clone
+     - 16:43
+     - the same clean clone: 09e06ac to the clock tree (shared with release-grt1), ae3ca63 for global and
+       detailed route, 31258bc and then 2f5e0d4 for the eco stage and after; sign-off also at a8a5766
      - the run of record
 
 Margins (run release-grt1)
@@ -88,3 +89,90 @@ first route had passed the same wires. The router's own check on the routed data
 found nothing with or without the rule. The eco stage now drops the non-default rule from the 87 nets that
 carry it before routing, keeping their wires; the next route's first iteration had 195 violations, none on M1
 and 5 M2 spacing violations, in 11.4 minutes against 20.3.
+
+The ECO route then took three iterations, 195, 2 and 0 violations, in 11.4, 11.3 and 0.1 minutes: the stage
+took 31 minutes in all, of which 27 were routing, and its layout went to final. A stage with a few dozen
+changed nets thus costs about half an hour at this size, since the router's first two iterations visit every
+tile whatever the change; that fits a session.
+
+``DRT-1231`` and its retry (runs eco-win1 to eco-win5)
+-------------------------------------------------------
+
+Closure's ECO repair (135 hold buffers and 2 slew buffers) was placed once more and cut into windows of 30 by
+15 to 35 um around groups of new cells, keeping every cell and wire inside and leaving each net that crossed
+the edge unrouted. Each window's route took 2 to 11 minutes. Two (eco-win1 and eco-win2) routed to 0. Two
+stopped in their third iteration with ``DRT-1231``, on ``u_requant.stage2_low_q[1][2]/D`` (eco-win4) and
+``drain[90]/SI`` (eco-win5): both pins of nets that the ECO had not touched, whose wires were intact until the
+router ripped them up around a nearby violation and found no access point for the pin. Computing pin access
+afresh before the route (``pin_access``) stopped in the same place. Routing again in the same session, with
+that pin's net and the nets of every cell within 2 um of it unrouted (113 nets), ran to 2 violations, both
+shorts with nets cut at the window's edge. The eco stage does this at most twice. The full-die ECO route of
+run release did not meet the error, so the retry has not run on a whole die. In eco-nbr, which also routed
+again the nets of every cell beside a new one (806 nets in all), the first iteration ended with 2,254
+violations against closure's 573, and the same 138 on M1; that variant was dropped.
+
+Sign-off
+--------
+
+``make signoff`` ran the command on the run's layout at 2f5e0d4 (21:11): SIGNOFF FAIL, 26 checks passed, failed
+slack and electrical, each only because a pending row from closure had nothing left under it (hold and slew
+passed). The rows were removed (a8a5766), and the command ran again on the same build from a clean clone of
+that commit, with ``--record`` (21:12 to 21:31)::
+
+   SIGNOFF PASS ntd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The lock is not applicable there because the clone has no lock folder beside it; ``signoff lock`` from the
+working checkout gave LOCK PASS. ``make handoff`` then copied this report into the views (verdict PASS).
+
+Figures (the same in both runs): setup +0.19 ps at SS (func; ``u_gather.rotate_selects_q[50]`` to
+``tile_wdata[162]``), +683 ps in shift; hold +11.9 ps at SS, +9.9 ps at TT, +1.2 ps at FF; worst slew 293.7 ps
+at SS, 259.6 at TT and 265.7 at FF against 320; capacitance 19.3 fF against 23.04; port registers within
+28.4 ps of the mean arrival (bar 44.45); IR drop 1.29% on VDD and 1.35% on VSS; power 57.4 mW; 61,053
+synthesised cells, 74,766 placed, 51.3% of the core; 0 router violations, DRC and LVS pass; 12 of 12 bench
+runs on RTL and 24 of 24 on the netlists; coverage 100% of lines and 99.2% of branches; mutants 27 of 30 and 20
+of 20; goals 6 of 6. The own checks (``make own_checks``) all passed, each twin failing on its broken copy, and
+the hand-off views read back in 11 checks.
+
+Against closure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - closure
+     - release
+   * - Hold margins, tree and global route
+     - 3 and 3 ps
+     - 10 and 10 ps
+   * - Hold buffers, tree and global route
+     - 2,705 and 372
+     - 1,624 and 472
+   * - Hold after routing, before the eco stage, FF
+     - -5.3 ps, 31 endpoints
+     - -3.6 ps, 6 endpoints
+   * - Hold at sign-off, SS and FF
+     - -3.1 and -5.3 ps
+     - +11.9 and +1.2 ps
+   * - Slew pins over 320 ps at sign-off
+     - 45 at FF, 1 at TT
+     - none; worst 293.7 ps
+   * - Setup after routing, before the eco stage
+     - +20.1 ps
+     - -24.8 ps, 7 endpoints
+   * - Setup at sign-off, SS
+     - +12.5 ps
+     - +0.19 ps
+   * - Eco stage: cells changed, nets routed again
+     - 137 and 273; route stopped with DRT-1231
+     - 14 and 26; 0 violations
+   * - Detailed route
+     - 102 minutes
+     - 107 minutes
+   * - Eco stage
+     - 53 minutes, stopped
+     - 31 minutes
+   * - Sign-off verdict
+     - SIGNOFF FAIL, 26 passed
+     - SIGNOFF PASS, 28 passed

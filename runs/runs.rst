@@ -332,16 +332,16 @@ router's violations at the end of detailed routing.
      - 0, 0, open, DRT-1231, DRT-1231
      - the retry routed eco-win4 to 2 boundary shorts
    * - release
-     - 12-20 17:09
-     - ae3ca63 clean clone, then 31258bc, 2f5e0d4
+     - 12-20 16:43
+     - 09e06ac clean clone, then ae3ca63, 31258bc, 2f5e0d4; sign-off at a8a5766
      - 3
      - sign-off
-     - see release.rst
+     - +0.19
      - 0
-     - see release.rst
+     - +1.2 ps
      - 0
      - 0
-     - see release.rst
+     - 74,766 cells, 51.3% laid out; SIGNOFF PASS
 
 Records
 -------

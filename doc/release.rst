@@ -1,0 +1,125 @@
+NTD release 1.0
+===============
+
+Release 1.0 of the NTD block is commit 2f5e0d4. Its layout is that of run release, a ``make signoff`` from a
+clean clone: synthesis to the clock tree ran at 09e06ac, global and detailed route at ae3ca63, and the eco stage
+and every stage after it at 2f5e0d4. The later commits of that run changed only the global-route and eco-stage
+scripts, and each stage reran only because the content of its own inputs had changed, so every stage used
+2f5e0d4's inputs; a ``make signoff`` at 2f5e0d4 rebuilds the same layout at eight threads. Commits after
+2f5e0d4 change records and documents only: a8a5766 emptied the pending list, under whose two rows nothing
+failed on this layout. Run release is recorded in Release run, and the margins it was built with in Estimate
+against route.
+
+Sign-off
+--------
+
+``signoff run signoff/ntd.toml`` (version 1.6d) on run release's build, at a8a5766 with the pending list empty::
+
+   SIGNOFF PASS ntd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The lock check is not applicable in the clean clone, which has no lock folder beside it; ``signoff lock`` from
+the working checkout gave LOCK PASS. The figures, from the same build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Limit
+     - Run release
+   * - Setup at SS, extracted, func and shift
+     - at least 0
+     - +0.19 ps (func), +683 ps (shift)
+   * - Hold at SS, func and shift
+     - at least 0
+     - +11.9 ps
+   * - Hold at TT
+     - at least 0
+     - +9.9 ps
+   * - Hold at FF, func and shift
+     - at least 0
+     - +1.2 ps
+   * - Slew, every corner and mode
+     - at most 320 ps
+     - 293.7 ps at SS, 259.6 ps at TT, 265.7 ps at FF
+   * - Capacitance
+     - at most 23.04 fF
+     - 19.3 fF
+   * - Port registers against the mean clock arrival, ``core_clk``
+     - at most 44.45 ps
+     - 28.4 ps at SS, 21.4 at TT, 19.0 at FF
+   * - Static IR drop, bumps at 50 um
+     - at most 3% per rail
+     - VDD 1.29% (9.01 mV), VSS 1.35% (9.45 mV)
+   * - Power, sustained workload at TT
+     - estimate
+     - 57.4 mW, of which 31.4 mW in the SRAM models
+   * - Cells
+     - at most 150,000 synthesised
+     - 61,053 synthesised (sign-off's count); 74,766 placed
+   * - Die
+     - 34,721 to 34,722 um2, 2:1
+     - 263.52 x 131.76 um, 34,721.4 um2
+   * - Core utilization
+     - 46% (the project's check)
+     - 46.5% for the scan-inserted netlist; 51.3% laid out with macros
+   * - Router violations, DRC, LVS
+     - none
+     - 0; DRC and LVS pass (ASAP7 has no LVS deck: the GDS was traced to the cells' pins)
+   * - Bench on RTL, synthesised and final netlists
+     - all pass
+     - 12 of 12 runs on the RTL, 24 of 24 on the netlists
+   * - Coverage
+     - 90% of lines and branches
+     - 100% of lines, 99.2% of branches
+   * - Mutants, the design's and the access bench
+     - 85% of 30, 70% of 20 control
+     - 90% (27 of 30), 100% (20 of 20)
+
+The bench's figures, from the same run: a wave takes 3,168 cycles (``G x 288`` at ``ROWS = 3``), the
+turnaround is 5 cycles against a bound of 8, and the pass-through latency is exactly 2 cycles.
+
+The project's own checks, ``make own_checks`` on the same build, each with a twin that failed on a broken copy:
+the eight scan chains of 1,170 flops shift their full length; no control output is unknown after both resets;
+SLVT is 12.2% of the cells (at most 28%); the scan-inserted netlist fills 46.5% of the core; and the hand-off
+views read back in 11 checks.
+
+Release bars
+------------
+
+``signoff run signoff/ntd.toml --release`` on the same build, once: see Release run, section Release bars, for
+its verdict and items. At a release the mutants count the design's own bench alone. By that count 25 of 30
+drawn mutants are caught (83.3%, bar 85%) and 19 of 20 control mutants (95%, bar 70%). This is a release miss.
+Each survivor was read against the interface and the specification; none changes anything that a legal
+stimulus at the ports can show:
+
+- ``u_act0.we_q`` stuck at 1 (``rtl/ntd_sram_128x64.sv``). Every access of the activation buffer becomes a
+  write. The project's SRAM model returns the old word on a write, so each read still returns the right word,
+  and then overwrites it with the write-data register. Each activation word is written once and read once per
+  wave (NTD specification, Accesses), so no overwritten word is read again.
+- ``u_gather.tile1_we`` stuck at 1 at the tile bank's ``we_in``. The same as above for tile bank 1: every
+  group 0 word is read at most once (read back), every other word once (layer 1 load), and slots outside the
+  active mask are computed but their results are never sent.
+- ``~req`` stuck at 1 in ``u_apb.start``. While a request waits for its acknowledge, the APB side captures the
+  address, data and direction again in each cycle; APB holds them stable until ``apb_pready``, so the captured
+  values do not change.
+- ``u_seq.step_q[2]`` held at 0 while the pass engine is idle. The counter wraps to 0 at the end of every pass,
+  is cleared by reset and by every start, and is therefore already 0 whenever the engine is idle.
+- The reset value of ``u_seq.abort_seen_q`` inverted. The register then reads 1 in the first cycle after a core
+  reset, which masks an abort in that cycle from clearing the fetch registers; those are cleared by the same
+  reset, and no wave can be queued in that cycle, so there is nothing for the abort to clear.
+
+These are reasoned, not proved. The command's own proof left each undecided, and none was set aside by its
+rules. The access bench (``ntd_access_tb``), which counts every SRAM access through probes bound into the macro
+models, catches the first two; it counts for sign-off but not at a release.
+
+Open
+----
+
+- The release bars' mutant figure, above.
+- Setup at SS is met by 0.19 ps and hold at FF by 1.2 ps. The eco stage repaired seven setup misses of up to
+  24.8 ps on the routed layout, on fanout trees of weak buffers that routed slower than their estimate.
+- The eco stage drops the clock nets' non-default rule before its route (Release run, section The eco stage).
+- ``scan_en`` is timed for hold only; neither sign-off mode times a change of it (NTD integration).
+- The SRAM timing views are typical only, so paths that touch the macros are estimates at SS and FF, and the
+  power is an estimate.

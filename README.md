@@ -8,66 +8,101 @@ the result port. Tile, activation and weight buffers are ping-ponged in six SRAM
 gather and weights are hidden behind the current wave's compute. The block also carries the load/store unit's
 272-bit shared-memory return bus from its west edge to its east edge through two register ranks.
 
-![Routed block of run closure, cell density in 2 um squares without fill, macros in blue, halos in pink, pins in red](runs/layout.png)
+![Routed block of run release, cell density in 2 um squares without fill, macros in blue, halos in pink, pins in red](runs/layout.png)
 
-The block is **not signed off**. The closing run (`closure`, `make signoff` from a clean clone of 6cc4743,
-moved to 4674a0d for the ECO stage and to 19ef47f when the ECO stopped) ended SIGNOFF FAIL with 26 checks
-passed and two failed: hold misses by 5.3 ps at FF and 45 pins exceed the slew limit at FF. Both were repaired
-by the ECO stage on the routed database, but its route stopped (`DRT-1231`), so final, views and sign-off ran
-on the routed database without the ECO (`make signoff ECO=0`). The two misses now stand in `signoff/pending`,
-where the same layout ends OPEN. The RTL, the outline and the locked limits are frozen. `runs/closure.rst`
-records the pass.
+The block is **signed off**: `signoff run signoff/ntd.toml` gave SIGNOFF PASS, with an empty pending list, on
+the layout of run `release`, a `make signoff` from a clean clone. **Release 1.0 is commit 2f5e0d4**: every flow
+stage of the run used that commit's inputs by content (synthesis to the clock tree ran at 09e06ac, global and
+detailed route at ae3ca63, the eco stage and everything after it at 2f5e0d4, and these commits differ only in
+files of the later stages). Later commits change only records and documents. The release notes are in
+`doc/release.rst`, the run in `runs/release.rst`, and the estimate-to-route study that set its margins in
+`runs/correlation.rst`.
+
+The release bars (`signoff run --release`) are not met, on one item: at a release the command counts the design's
+own bench alone, which catches 25 of 30 drawn mutants (83.3%, bar 85%). The five survivors change nothing that a
+legal stimulus at the ports can show (section Closed and open).
 
 ## Targets and results
 
-Figures are from run `closure` (commits above) unless another run is named.
+Figures are from run `release` (commit 2f5e0d4, the sign-off verdict from the same build at a8a5766, whose only
+change to the inputs of sign-off is the emptied pending list) unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Wave time, cycles | `G x 288`, 3,168 at `ROWS = 3` | 3,168 | closure |
-| Turnaround, cycles | at most 8 | 5 | closure |
-| Pass-through latency, cycles | exactly 2 | 2 | closure |
-| Bench runs, RTL and both netlists | all pass | 12 of 12 on RTL, 24 of 24 on the netlists | closure |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | closure |
-| Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), 100% (20 of 20); 80% by the own bench alone | closure |
-| Cells | about 50,000 (limit 150,000 synthesised) | 61,053 synthesised (sign-off's count), 71,515 laid out | closure |
-| Outline | die 263.52 x 131.76 um, 2:1 | 263.52 x 131.76 um (34,721.4 um2) | closure |
-| Utilization of the core | 46% | 46.5% (scan-inserted netlist), 50.4% laid out | closure |
-| Setup at SS, extracted, both modes | slack at least 0 | +12.5 ps | closure |
-| Hold at SS and FF, both modes | slack at least 0 | **-5.3 ps at FF, -3.1 ps at SS** (no ECO) | closure |
-| Slew, capacitance, fanout | Liberty's limits | **45 pins over 320 ps at FF**, 1 at TT (worst 343.7 ps) | closure |
-| Port buffers | every switching port | all | closure |
-| SLVT share | at most 28% of cells | 12.7% | closure, `make own_checks` |
-| Port registers against mean clock arrival | within 30 ps | 29.0 ps | closure |
-| Static IR drop, bumps at 50 um | at most 3% per rail | 1.35% (9.4 mV) | closure |
-| Power, sustained workload | estimate | 57.2 mW (31.4 mW in the SRAM models) | closure |
-| Routing, DRC, LVS | clean | router 0 violations; DRC and LVS pass | closure |
-| Scan shift through eight chains | every chain | 8 chains of 1,170 flops shift | closure, `make own_checks` |
-| Four-state outputs after reset | no X | none | closure, `make own_checks` |
-| Hand-off views read back | LEF, netlist, Liberty, GDS | 11 checks pass | closure, `make views_check` |
+| Wave time, cycles | `G x 288`, 3,168 at `ROWS = 3` | 3,168 | release |
+| Turnaround, cycles | at most 8 | 5 | release |
+| Pass-through latency, cycles | exactly 2 | 2 | release |
+| Bench runs, RTL and both netlists | all pass | 12 of 12 on RTL, 24 of 24 on the netlists | release |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | release |
+| Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), 100% (20 of 20); **83.3% (25 of 30) by the own bench alone, which a release counts** | release, mut-own |
+| Cells | about 50,000 (limit 150,000 synthesised) | 61,053 synthesised (sign-off's count), 74,766 laid out | release |
+| Outline | die 263.52 x 131.76 um, 2:1 | 263.52 x 131.76 um (34,721.4 um2) | release |
+| Utilization of the core | 46% | 46.5% (scan-inserted netlist), 51.3% laid out | release |
+| Setup at SS, extracted, both modes | slack at least 0 | +0.19 ps | release |
+| Hold at SS and FF, both modes | slack at least 0 | +11.9 ps at SS, +1.2 ps at FF | release |
+| Slew, capacitance | Liberty's limits | worst slew 293.7 ps at SS and 265.7 ps at FF (limit 320), capacitance 19.3 fF (limit 23.0) | release |
+| Port buffers | every switching port | all | release |
+| SLVT share | at most 28% of cells | 12.2% | release, `make own_checks` |
+| Port registers against mean clock arrival | within 44.45 ps | 28.4 ps | release |
+| Static IR drop, bumps at 50 um | at most 3% per rail | 1.35% (9.45 mV) | release |
+| Power, sustained workload | estimate | 57.4 mW (31.4 mW in the SRAM models) | release |
+| Routing, DRC, LVS | clean | router 0 violations; DRC and LVS pass | release |
+| Scan shift through eight chains | every chain | 8 chains of 1,170 flops shift | release, `make own_checks` |
+| Four-state outputs after reset | no X | none | release, `make own_checks` |
+| Hand-off views read back | LEF, netlist, Liberty, GDS | 11 checks pass | release, `make views_check` |
+
+Setup at SS is met by 0.19 ps, and hold at FF by 1.2 ps: both are met, with no margin to spare for a later
+change of the layout.
+
+Against run closure, the last run before this one:
+
+| Class | closure | release |
+|---|---|---|
+| Hold margin at the tree and at global route | 3 ps, 3 ps | 10 ps, 10 ps |
+| Hold buffers at the tree and at global route | 2,705 + 372 | 1,624 + 472 |
+| Hold after routing, before the eco stage (FF) | -5.3 ps, 31 endpoints | -3.6 ps, 6 endpoints |
+| Hold at sign-off, SS and FF | -3.1 ps, -5.3 ps | +11.9 ps, +1.2 ps |
+| Slew pins over 320 ps after routing | 45 at FF, 1 at TT | none (worst 293.7 ps) |
+| Setup after routing, before the eco stage | +20.1 ps | -24.8 ps (7 endpoints) |
+| Eco stage: cells, nets routed again | 137, 273 (route stopped, DRT-1231) | 14, 26 |
+| Detailed route | 102 min | 107 min |
+| Eco stage | 53 min, stopped | 31 min (27 min routing, 3 iterations, 0 violations) |
+| Sign-off | SIGNOFF FAIL, 26 passed | SIGNOFF PASS |
 
 ## Closed and open
 
 Closed: the specification, interface, design review table and integration notes (`doc/`); the reference model
-and its cases; the RTL, frozen with its outline, whose result port is now driven from an output register; the
-testbench of twelve runs and the access bench that counts every SRAM access; constraints for the modes `func`
-and `shift`; synthesis that keeps the RTL's register names; floorplan at the locked 2:1 die, power grid, scan
-swap and eight stitched chains with a lockup latch; port buffers; placement, clock trees with the SRAM clock
-pins on taps that lead the registers, global route with incremental repair, detailed routing, fill, the final
-database, GDS by KLayout; the hand-off views with their read-back check, the pin map and the hand-off reports;
-the project's own checks; and CI with coverage and mutants.
+and its cases; the RTL, frozen with its outline; the testbench of twelve runs and the access bench that counts
+every SRAM access; constraints for the modes `func` and `shift`; synthesis that keeps the RTL's register names;
+floorplan at the locked 2:1 die, power grid, scan swap and eight stitched chains with a lockup latch; port
+buffers; placement at both corners with a fanout limit, clock trees with the SRAM clock pins on taps that lead
+the registers, hold margins set from the measured estimate-to-route error, global route with incremental repair,
+detailed routing, the eco stage that repairs the routed layout and routes the change to zero violations, the
+final database, GDS by KLayout; the hand-off views with their read-back check, the pin map and the hand-off
+reports; the project's own checks; CI with coverage and mutants; sign-off; release 1.0.
 
-Open, each with its figure in `signoff/pending` where it is a sign-off item:
+Open:
 
-- Hold misses by up to 5.3 ps at FF (31 endpoints) and 3.1 ps at SS (2), and 45 pins exceed the slew limit at
-  FF. The ECO stage repaired both (135 hold buffers, 2 slew buffers), but its router revisits the whole die in
-  each iteration (about 18 minutes each) and stopped in its third with `DRT-1231` on an SRAM pin.
-- Detailed routing takes 102 minutes. Its cause is the pin density in the array band and the grid's via
-  stacks. Reserving more of M2 to M4 in global routing saved 12% on a window of the array band and is not in
-  the flow yet.
-- Release 1.0 is not made: it needs a run that signs off.
+- Release bars: 25 of 30 mutants by the design's own bench alone (83.3%, bar 85%). The survivors are
+  `u_act0.we_q` stuck at 1 and `u_gather.tile1_we` stuck at 1 (each turns the SRAM's reads into writes that
+  return the old word and overwrite it with a word that is never read again, since every tile and activation
+  word is read once per wave and inactive texels' results are never sent), `~req` stuck at 1 in `u_apb.start`
+  (the APB side captures address and data again while APB holds them stable), `u_seq.step_q[2]` held at 0 when
+  the pass engine is idle (the counter is 0 there), and the inverted reset value of `u_seq.abort_seen_q` (it acts
+  only in the first cycle after a core reset, when no wave is queued and the fetch registers it would clear are
+  already clear). These are reasoned, not proved: the command's own proof left them undecided. The access bench
+  catches the first two, but a release does not count it.
+- Setup and hold are met with little slack (+0.19 ps at SS, +1.2 ps at FF). The fanout limit's trees of BUFx2
+  read 30 ps slower routed than estimated (`runs/correlation.rst`), and the eco stage took up the difference.
+- The eco stage drops the clock nets' non-default rule before its route, because the router, reading the routed
+  wires back, could not pass their pin accesses under it; the wires themselves are unchanged, but a clock net that
+  the ECO route rips up is routed again at default spacing.
+- Detailed routing takes 107 minutes. Reserving more of M2 to M4 in global routing saved 12% on a window of the
+  array band and is not in the flow.
 - `scan_en` is timed for hold only; neither sign-off mode times a change of it (NTD integration, section Known
   limits and open items).
+- The lock comparison runs only from the working checkout (`signoff lock`: LOCK PASS); the clean clone of the
+  run of record has no lock folder beside it, so its sign-off reports the lock check as not applicable.
 
 Flat timing across a hierarchy does not apply, since the block has one level. `runs/runs.rst` lists every run.
 
@@ -91,7 +126,8 @@ gds`, `make views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mo
 views with the sign-off report and the bench's figures), `make clock_report`, `make own_checks` (scan shift,
 four-state simulation, SLVT share, utilization and the views' read-back, each with a twin that must fail on a
 broken copy), `make bumps`, `make picture`, `make bench`. `ECO=0` on any of these takes the routed database to
-final without the eco stage, as run `closure` had to. Stages rerun only when the content of their inputs
+final without the eco stage, as run `closure` had to. `make correlation` compares the global route's estimate
+with the extracted final layout, endpoint by endpoint. Stages rerun only when the content of their inputs
 changes. `build/` holds every result and is never committed.
 
 ## Tools
