@@ -87,9 +87,13 @@ views read back in 11 checks.
 Release bars
 ------------
 
-``signoff run signoff/ntd.toml --release`` on the same build, once: see Release run, section Release bars, for
-its verdict and items. At a release the mutants count the design's own bench alone. By that count 25 of 30
-drawn mutants are caught (83.3%, bar 85%) and 19 of 20 control mutants (95%, bar 70%). This is a release miss.
+``signoff run signoff/ntd.toml --release`` on the same build, once::
+
+   SIGNOFF FAIL ntd (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, levels, faults
+
+At a release the mutants count the design's own bench alone. By that count 25 of 30 drawn mutants are caught
+(83.3%, bar 85%), with one set aside by the command's rule and redrawn, and 19 of 20 control mutants (95%, bar
+70%). The mutant figure is a release miss; every other release bar passed.
 Each survivor was read against the interface and the specification; none changes anything that a legal
 stimulus at the ports can show:
 
@@ -111,7 +115,9 @@ stimulus at the ports can show:
 
 These are reasoned, not proved. The command's own proof left each undecided, and none was set aside by its
 rules. The access bench (``ntd_access_tb``), which counts every SRAM access through probes bound into the macro
-models, catches the first two; it counts for sign-off but not at a release.
+models, catches the first two; it counts for sign-off but not at a release. The one control survivor, mutant
+100 (``~request_slab_q`` stuck at 1 in ``u_seq.slab0_ce``), adds slab reads whose data no output uses; the
+access bench catches it, and the control bar passes without it.
 
 Open
 ----

@@ -176,3 +176,27 @@ Against closure
    * - Sign-off verdict
      - SIGNOFF FAIL, 26 passed
      - SIGNOFF PASS, 28 passed
+
+Release bars
+------------
+
+``signoff run signoff/ntd.toml --release`` on the same build, once, from the clean clone of a8a5766 (21:13 to
+22:03, four jobs)::
+
+   SIGNOFF FAIL ntd (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, levels, faults
+
+Every other check passed, ``record`` among them (the 18 figures in ``runs/signoff.csv`` matched). The mutants
+item, counted by the design's own bench alone:
+
+- all: 83.3%, 25 of 30 caught (bar 85%). Mutant 18 (a constant bit of ``u_gather.tile_we_q``'s write port) was
+  set aside by the command's rule and redrawn. Survivors: 8 (``u_act0.we_q`` stuck at 1), 12 (``~req`` stuck at
+  1 in ``u_apb.start``), 16 (``u_gather.tile1_we`` stuck at 1 at the tile bank's ``we_in``), 27
+  (``u_seq.step_q[2]`` held at 0 while idle) and 28 (``u_seq.abort_seen_q``'s reset value inverted).
+- control: 95%, 19 of 20 (bar 70%), with mutant 92 proved equivalent and redrawn; survivor 100
+  (``~request_slab_q`` stuck at 1 in ``u_seq.slab0_ce``, extra slab reads whose data no output uses).
+
+Run mut-own had drawn the same mutants and given the same verdicts before the run. In ``mutants.csv`` each
+survivor's line reads ``survived`` with no run that caught it, so none was proved equivalent; mutants 8, 16 and
+100 are caught by the access bench, which a release does not count. NTD release 1.0, section Release bars,
+gives the reasoning for each survivor against the interface; no legal stimulus at the ports shows any of them,
+so no better test through the ports was written, and nothing was added to the design or changed in the draw.

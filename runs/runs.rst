@@ -342,6 +342,28 @@ router's violations at the end of detailed routing.
      - 0
      - 0
      - 74,766 cells, 51.3% laid out; SIGNOFF PASS
+   * - release-bars
+     - 12-20 21:13
+     - a8a5766 clean clone, release's build
+     - 3
+     - sign-off --release
+     - +0.19
+     - 0
+     - +1.2 ps
+     - 0
+     - 0
+     - SIGNOFF FAIL: 28 passed, mutants 25 of 30 by the own bench
+   * - ci-7
+     - 12-20 21:37
+     - 51d0db2 clean clone, empty HOME
+     - 3
+     - placement (CI)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - ci: 3 passed, 0 failed, 15 minutes
 
 Records
 -------
@@ -361,6 +383,7 @@ base-2 to closure   ``closure.rst``, each open class to its cause, the trial run
                     the closing run from a clean clone; ``closure_reports.txt``, excerpts of its reports
 ci-5                ``closure.rst``, mutants with the access bench
 corr-closure        ``correlation.rst``, the estimate's error against the routed layout, and the margins set from it
-eco-nbr to release  ``release.rst``, the margins at global route, the ECO route's two causes, the run of record;
+eco-nbr to ci-7     ``release.rst``, the margins at global route, the ECO route's two causes, the run of record,
+                    its sign-off and release bars;
                     ``release_reports.txt``, excerpts of its reports
 =================== ==========================================================================================

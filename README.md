@@ -18,9 +18,10 @@ files of the later stages). Later commits change only records and documents. The
 `doc/release.rst`, the run in `runs/release.rst`, and the estimate-to-route study that set its margins in
 `runs/correlation.rst`.
 
-The release bars (`signoff run --release`) are not met, on one item: at a release the command counts the design's
-own bench alone, which catches 25 of 30 drawn mutants (83.3%, bar 85%). The five survivors change nothing that a
-legal stimulus at the ports can show (section Closed and open).
+The release bars (`signoff run --release`, once, on the same build) gave SIGNOFF FAIL with 28 checks passed and
+one failed: at a release the command counts the design's own bench alone, which catches 25 of 30 drawn mutants
+(83.3%, bar 85%). The five survivors change nothing that a legal stimulus at the ports can show (section Closed
+and open); this is the release's one miss.
 
 ## Targets and results
 
