@@ -108,7 +108,7 @@ $(PLACE_DIR)/ntd.odb: $(BUILD)/place.inputs
 # setup and hold repair at both corners
 $(BUILD)/cts.inputs: FORCE $(PLACE_DIR)/ntd.odb
 	@$(PYTHON) flow/stamp.py $@ $(PLACE_DIR)/ntd.odb $(PNR_SDC_FILES) flow/corners.tcl flow/repair_limits.tcl flow/cts.tcl flow/clock_balance.tcl \
-	  flow/sram_clock.tcl flow/report.tcl \
+	  flow/scan_order.tcl flow/sram_clock.tcl flow/report.tcl \
 	  -- $(PNR_SETTINGS)
 
 $(CTS_DIR)/ntd.odb: $(BUILD)/cts.inputs
