@@ -441,8 +441,10 @@ Test
 ----
 
 Full scan uses eight chains. Flip-flops are swapped to ``SDFH`` scan flip-flops after floorplanning and stitched
-in placement order. ``SDFH`` has only an inverted output, so the chains invert at each flip-flop. No chain ends
-on the first stage of a synchronizer.
+in placement order; after the clock tree each chain is ordered again by leaf buffer, from the latest clock
+arrival to the earliest, with its ends kept. The tree stage lists the final order in
+``build/ntd/cts/chains.txt``, which the hand-off views do not carry yet. ``SDFH`` has only an inverted output,
+so the chains invert at each flip-flop. No chain ends on the first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1

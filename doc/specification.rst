@@ -660,7 +660,11 @@ into ``core_clk`` flip-flops through one lockup latch, which the sign-off config
 latch. The other seven chains hold only ``core_clk`` flip-flops. No chain ends on a synchronizer's first stage.
 
 Flip-flops are mapped to types that have a scan twin and are swapped to ``SDFHx*`` after floorplanning, then
-stitched in placement order. ``SDFH`` gives only an inverted output, so the chains invert. The flow's
+stitched in placement order. Once the clock tree is built, each chain is ordered again within its own members:
+flip-flops on one leaf buffer stay together, and the leaves follow from the latest clock arrival to the
+earliest, so that a shift path between leaves launches later than it captures. The first and last flip-flop
+of each chain and chain 7's ``apb_clk`` head and lockup latch keep their places. ``SDFH`` gives only an
+inverted output, so the chains invert. The flow's
 constraints leave ``scan_en`` free, so that shift paths through the clock gates get hold repair, and the
 sign-off modes hold it by case analysis. ``scan_out`` is constrained in ``func`` as well as in ``shift``,
 because it is a live output in both.

@@ -152,6 +152,39 @@ The same measure on release 1.0's global-route database gave 57.3 mW, where its 
 routed layout. The gated netlist was measured on the tree of run rel11a, before global route's repair and
 routing, so its figure is an estimate, but it lies 7 mW under the target of 52 mW.
 
+Scan chains ordered against the tree (run order)
+------------------------------------------------
+
+A hold path read on grt-c's balanced tree before repair (-72.3 ps at SS) shows why the shift paths fail: the
+port ``core_clk`` drives the builder's gate tree and its register tree on two separate nets, so a path from a
+gated register to a free-running one shares no clock cell, gets no reconvergence credit, and takes the 5%
+derate on the whole of both branches (395 and 509 ps there), on top of their skew. Scan paths cross such
+branches wherever placement's snake passes from one leaf to another. The restitch tried before on the same
+tree (below, not committed) grouped each chain by leaf but joined the leaves by distance, so a crossing went from an early
+leaf to a late one as often as the reverse; that is why it cut the crossings and not the failures.
+
+``flow/scan_order.tcl`` (commit 766affd) orders each chain after the balancing: registers on one leaf stay
+together, the leaves follow from the latest mean arrival to the earliest (slow and fast corner arrivals added),
+and within a leaf the registers follow the nearest neighbour. Each chain keeps its registers, its first and its
+last register (so still no chain ends on a synchroniser's first stage) and chain 7 its ``apb_clk`` head and
+lockup latch. Every shift path between two leaves then launches later than it captures. On grt-c's balanced
+tree, with the tree stage's own repairs after it (run order):
+
+=========================================== ============== ==============
+Tree stage, gated netlist                   placement order tree order
+=========================================== ============== ==============
+Hold endpoints under 10 ps before repair    6,495          3,142
+of which scan-in pins                       3,640          285
+of which data pins                          2,844          2,846
+Shift paths that change leaf                5,759          1,020
+Chain wire, Manhattan between registers     24.6 mm        51.2 mm
+Hold cells inserted by the stage            8,907          4,525
+Worst hold after the stage's repair         -25.2 ps       -12.9 ps
+=========================================== ============== ==============
+
+Release 1.0's tree stage inserted 4,828 hold cells. The data-pin endpoints are unchanged: they are the same
+branch-to-branch skew on functional paths, which the chain order cannot reach.
+
 What is left
 ------------
 
@@ -163,7 +196,8 @@ not closed, and neither fix tried late in the session helped:
   run across gated branches whose arrivals differ. Stitching again after the tree, in order of each register's leaf, was tried late on the balanced tree, with
   each chain's members, ends and lockup latch kept: the shift paths that cross from one leaf to another fell
   from 5,759 to 1,012, but hold before repair came out worse (-154.0 ps worst and 79.1 ns in total, against
-  -63.8 ps and 60.8 ns), which is not explained yet. The script was not committed.
+  -63.8 ps and 60.8 ns). The script was not committed. (Explained by run order above: the leaves were
+  joined by distance, not by arrival.)
 - The balancing overshoots. A BUFx4 inserted before a leaf adds 24 to 25 ps, as assumed (measured one at a
   time on the tree of the gated netlist), but a leaf later than the target, if it has fewer than eight
   registers, gives its parent a negative need, and the parent's other children then take that amount on top

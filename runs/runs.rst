@@ -452,6 +452,17 @@ router's violations at the end of detailed routing.
      - not run
      - not run
      - 45.0 mW gated at the tree, 57.3 mW release 1.0 at global route (TT, workload activity)
+   * - order
+     - 12-21 07:20
+     - 766affd's flow/scan_order.tcl, on grt-c's balanced tree
+     - 3
+     - tree, repair
+     - +5.0
+     - 0
+     - -12.9 ps
+     - not run
+     - not run
+     - hold endpoints before repair 6,495 to 3,142 (scan-in 3,640 to 285); hold cells 8,907 to 4,525
 
 Records
 -------
@@ -474,7 +485,7 @@ corr-closure        ``correlation.rst``, the estimate's error against the routed
 eco-nbr to ci-7     ``release.rst``, the margins at global route, the ECO route's two causes, the run of record,
                     its sign-off and release bars;
                     ``release_reports.txt``, excerpts of its reports
-tree-plan to grt-c  ``power.rst``, release 1.0's power by class (``power_release.txt``), the planned tree, the
+tree-plan to order  ``power.rst``, release 1.0's power by class (``power_release.txt``), the planned tree, the
                     clock gates, the gated tree and its balancing, the rule at the pin accesses, the power of
                     the gated netlist
 =================== ==========================================================================================
