@@ -17,8 +17,19 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # M2 carries most cell pin access and the M1 to M2 rails, so the router keeps
 # more of it in reserve than of the upper layers.
+# M3 to M7 keep 18%. At 25% (run r12) the 24 gated stage clocks, whose gates
+# sit within 10 um of each other by the die's middle, had too few vertical
+# tracks there under their doubled spacing: the first route detoured clock
+# nets (hold -34.8 ps before repair, against -13.0 at 18%), 1,761 endpoints
+# took 590 hold buffers, and the second round's incremental route ended with
+# five gcells over by one, one stage clock arriving at 772 ps at SS and hold
+# at -203.9 ps. At 18% (run grt-adj) the stage closed at +15.1 ps of setup and
+# +9.8 ps of hold with 129 hold buffers and no overflow.
 set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3-M7 0.25
+set_global_routing_layer_adjustment M3-M7 0.18
+
+# a congestion report is written only when a route ends with overflow
+file delete -force $reports/congestion_first.rpt $reports/congestion.rpt
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_first.rpt -verbose
@@ -51,6 +62,10 @@ detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+set stream [open $reports/timing_round1.rpt w]
+puts $stream "setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+close $stream
 
 # Hold buffers land on nets that the electrical repair has already sized, and
 # only the route of the legalized buffers shows the load. On the gated netlist
@@ -63,13 +78,20 @@ repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_connect
-# In run r11c this route stopped with GRT-0116: five gcells over by one
-# track, vertical, among the gated stage clock's nets near the die's middle,
-# after 133 setup buffers and 860 resized cells had gone in. The detailed
-# router mends an overflow of that size; the count is in the log and in the
-# congestion report, and an overflow of more than a few gcells is read there
-# before detailed routing starts.
+# The route may end with overflow so that the stage can say where it is:
+# the router keeps writing to the first route's report file, and the stage
+# stops if either report exists. An overflow here detours clock nets (run
+# r12, above), which the detailed router would keep.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+set stream [open $reports/timing_round2.rpt w]
+puts $stream "setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+close $stream
+foreach report [list $reports/congestion_first.rpt $reports/congestion.rpt] {
+  if {[file exists $report]} {
+    error "global route ended with overflow, see $report"
+  }
+}
 
 # ASAP7 has no antenna rules, so this reports nothing to repair.
 check_antennas -report_file $reports/antenna.rpt
