@@ -5,8 +5,9 @@ One row for each run that decided something. Times are UTC. A commit marked "wor
 committed later in the named commit's form, so its figures are not reproducible from a commit. WNS and TNS are
 setup at SS (0.63 V, 100 C) with 5% derates, the clock's uncertainty, ideal clocks, parasitics estimated from
 placement and ``scan_en`` held low as in the sign-off mode ``func``, except for pass1, whose figures are
-sign-off's on the extracted layout (worst of all modes and corners). Hold is the worst hold slack, DRC the
-router's violations at the end of detailed routing.
+sign-off's on the extracted layout (worst of all modes and corners), and for the rows from rel11a on, whose
+figures are those of the stage reached, with that stage's parasitics (global route's from its route). Hold is
+the worst hold slack, DRC the router's violations at the end of detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -463,6 +464,64 @@ router's violations at the end of detailed routing.
      - not run
      - not run
      - hold endpoints before repair 6,495 to 3,142 (scan-in 3,640 to 285); hold cells 8,907 to 4,525
+   * - r11c
+     - 12-21, after 07:38
+     - 766affd clean clone (placement and earlier from r11's build by content)
+     - 3
+     - global route, stopped
+     - not read
+     - not read
+     - -12.6 ps at the tree
+     - 5 gcells
+     - not run
+     - the second round's incremental route stopped with GRT-0116, five gcells over by one track among the
+       gated stage clocks by the die's middle
+   * - r12
+     - 12-21 08:37
+     - 3631a66 clean clone, global route at ac865be
+     - 3
+     - global route; detailed route stopped at its start
+     - -108.5
+     - -12.54
+     - -203.9 ps
+     - 5 gcells
+     - not run
+     - the same overflow let stand: a stage clock detoured to 772 ps of insertion at SS; 71,339 cells,
+       1,761 hold endpoints and 590 hold buffers in the first round
+   * - grt-adj
+     - 12-21 09:42
+     - c360258's global route (M3 to M7 reserve 18%) on r12's tree
+     - 3
+     - global route
+     - +15.1
+     - 0
+     - +9.8 ps
+     - 0
+     - not run
+     - first route -58.3 ps and -13.0 ps of hold before repair (r12: -65.8 and -34.8); 436 hold endpoints,
+       129 hold buffers; 69,926 cells
+   * - grt-freeze
+     - 12-21 09:42
+     - r12's global route (reserve 25%), clock drivers and registers held during legalisation
+     - 3
+     - global route, stopped
+     - -160.3 after the first round
+     - not read
+     - not read
+     - not read
+     - not run
+     - DPL-0033: a held register sized up by setup repair overlapped its held neighbour
+   * - grt-full
+     - 12-21 09:42
+     - r12's global route (reserve 25%), a full route in place of the second incremental one
+     - 3
+     - global route
+     - -58.7
+     - not read
+     - -18.0 ps
+     - 0
+     - not run
+     - after the first round -160.3 ps and -203.3 ps of hold, as r12; the full route undid the clock detours
 
 Records
 -------
@@ -488,4 +547,6 @@ eco-nbr to ci-7     ``release.rst``, the margins at global route, the ECO route'
 tree-plan to order  ``power.rst``, release 1.0's power by class (``power_release.txt``), the planned tree, the
                     clock gates, the gated tree and its balancing, the rule at the pin accesses, the power of
                     the gated netlist
+r11c to grt-full    ``release11.rst``, the global route of the gated tree: the clock detours at a reserve of
+                    25% and the stage at 18%
 =================== ==========================================================================================
