@@ -257,21 +257,23 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - major
      - A release is a commit from which a clean-checkout ``make signoff`` passes: release 1.0 is a8a5766
        (tag ``ntd-1.0``), whose layout is that of 2f5e0d4 by content. Release 1.1 is named the same way.
-     - run release (a8a5766); run rel11
+     - run release (a8a5766); release 1.1 is not yet made (run rel11 stopped in detailed route)
    * - V2
      - The clock network took 10.3 mW of the 26.0 mW outside the SRAM models, with 1,349 tree buffers and 790
        dummy loads from the tree builder's stock clustering of about ten sinks a leaf.
      - serious
      - A planned tree: leaves of up to 24 sinks within 40 um, gates clustered by eight within 60 um, no dummy
        loads, and the gated branches balanced after the tree (``flow/clock_balance.tcl``).
-     - runs tree-plan, plan-grt, gate-tree; run rel11 (``make power_classes``, ``make clock_report``)
+     - runs tree-plan, plan-grt, gate-tree, order, grt-adj; the power and the clock report of the routed
+       layout are not measured, since run rel11 stopped in detailed route
    * - V3
      - 5,858 registers ran on the free-running clock, among them the latent entries, the register file's
        configuration and the result storage, which load only now and then.
      - serious
      - Clock gates from the design's own load conditions on 4,057 of them (NTD specification, section Scan and
        clock gating), every output unchanged at every edge.
-     - bench on the RTL and both netlists; ``make outputs_equal``; run rel11
+     - bench on the RTL and both netlists; ``make outputs_equal``; power at sign-off not measured (run rel11
+       stopped in detailed route; estimate of run power-cts)
    * - V4
      - Setup was met by 0.19 ps. After routing, seven endpoints from ``ctrl_step[0]`` to the array's
        activation registers failed through four BUFx2 fanout buffers in a row, and the eco stage took up the
@@ -279,18 +281,19 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - major
      - The repair margins now aim at the top level's margins: setup 15 ps at global route, 12 ps setup and
        7 ps hold in the eco stage. The source register was not replicated in this release.
-     - run rel11
+     - run grt-adj, +15.1 ps of setup at global route; not judged on a routed layout yet (run rel11)
    * - V5
      - The eco stage dropped the clock trees' non-default rule from 87 nets before testing whether anything
        had changed, so the final database carried no rule on any clock net.
      - major
      - The rule covered M1 to M3, where the clock nets have only their pin accesses beside the rails. It now
        doubles the spacing on M4 to M7 only, where the clock wires run, and the eco stage keeps it.
-     - run eco-rule; run rel11
+     - run eco-rule; the eco stage of the gated netlist has not run (run rel11 stopped before it)
    * - V6
      - 13,713 cells came between synthesis and layout, and the release bars' mutant count (25 of 30 by the
        design's own bench) stood.
      - minor
      - The gating removed 3,248 enable multiplexers at synthesis, and the planned tree about 450 tree buffers
        and every dummy load. The bench is locked, so the mutant count stands.
-     - run rel11; the release bars of run rel11
+     - run grt-adj, 69,926 cells at global route (release 1.0 at the same stage: 74,762); the release bars
+       of 1.1 have not run

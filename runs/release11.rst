@@ -59,3 +59,56 @@ differs from the one that ran only by writing the slack after each round to a re
 by a check that stops the stage if a route ended with overflow (seen to fail on r12's reports). Its database
 is the global route of the run of record below: the stage's inputs (the tree's database, the constraints and
 the scripts) are the same by content.
+
+Run rel11
+---------
+
+Run rel11 is the ``make signoff`` of the release candidate, at eight threads, in a clean clone with ``build/``
+linked under /var/cache. The clone was made at 3631a66 and brought to c360258 between stages; each stage ran
+on the inputs of c360258 by content (no file that a stage through the tree reads changed after 3631a66).
+Synthesis began at 08:37, placement ended at 08:47 (setup -96.9 ps with ideal clocks) and the tree at 08:54
+(setup met, hold -12.6 ps after the stage's repair, 69,358 cells, 4,525 of them hold cells, the chains
+ordered against the tree). Global route is grt-adj's (above). Detailed routing began at 10:01:
+
+========= ======================= ======================= =====================
+Iteration rel11: violations, min   release 1.0              grt-c (stopped)
+========= ======================= ======================= =====================
+0         23,045, 25.1             21,698, 24.5             21,993
+1         3,999, 35.2              2,897, 32.7              3,734
+2         3,448, 25.5              1,885, 20.8              2,878
+3         564, 23.8                31, 11.9                 301
+4         295, 14.4                3, 2.4                   103
+5         163, 13.2                3, 1.1
+6         110, 10.4                0, 8.6
+7         89, 9.4
+8         41, 21.1
+9         29, 20.8
+10        4, 7.4
+11        3, 3.5
+12        3, 3.9
+13        0, 18.8
+total     237 min                  107 min                  103 min, stopped
+========= ======================= ======================= =====================
+
+(grt-c's row gives its first five iterations; its times are not kept by iteration.)
+
+Detailed routing ended at 13:58 with 0 violations after fourteen iterations (0 to 13, the last a
+stubborn-tiles pass), 635.3 mm of wire and 799,587 vias, at a peak of 30.0 GB: 237 minutes, against release
+1.0's 107. Its early iterations left more than release 1.0's (3,448 against 1,885 after iteration 2, 564
+against 31 after iteration 3), and the tail from iteration 4 on took 123 minutes. The violations left after
+iteration 4 lay on M2 to M6: end-of-line keep-out (128), shorts (76), end-of-line (28), spacing (39) and cut
+spacing (24). Their cause is not found. grt-c's route, at a reserve of 25% and without the chain order,
+also converged slowly (103 violations after its fifth iteration, against release 1.0's 3), so neither the
+reserve nor the chain order alone explains it;
+what the gated netlist has and release 1.0's has not is the planned tree under the rule of double spacing on
+M4 to M7, and the 24 stage gates in one spot.
+
+The eco stage began at 13:58. On the extracted routed layout it read -1.5 ps of setup (scan_en low) and
+-1.8 ps of hold, with two fanout violators (``place10856`` and ``place10857``, 67 and 61 loads against 40), and
+repaired 19 setup and 80 hold endpoints (50 hold buffers): 65 cells changed, added or moved and 140 nets to
+route again. Its ECO route had 214 violations at half of its first iteration, after 12 minutes (release
+1.0's whole first iteration took 11.4), when the run was stopped at the end of the session at 14:25.
+
+The database after detailed routing, with the stage's reports, was kept outside the repository with the
+build; no sign-off, power, clock report or release bar of the gated netlist exists yet, so no goal of release
+1.1 is judged.

@@ -522,6 +522,18 @@ the worst hold slack, DRC the router's violations at the end of detailed routing
      - 0
      - not run
      - after the first round -160.3 ps and -203.3 ps of hold, as r12; the full route undid the clock detours
+   * - rel11
+     - 12-21 08:37
+     - clean clone, c360258's inputs by content; global route of grt-adj
+     - 3
+     - eco stage, stopped in its route
+     - +15.1 at global route
+     - 0
+     - +9.8 ps at global route
+     - 0
+     - 0 after detailed route
+     - detailed route 23,045, 3,999, 3,448, 564, 295, 163, 110, 89, 41, 29, 4, 3, 3 over iterations 0 to 12
+       and 0 at iteration 13 (237 minutes); routed -1.5 ps setup, -1.8 ps hold; eco 65 cells, 140 nets
 
 Records
 -------
@@ -547,6 +559,6 @@ eco-nbr to ci-7     ``release.rst``, the margins at global route, the ECO route'
 tree-plan to order  ``power.rst``, release 1.0's power by class (``power_release.txt``), the planned tree, the
                     clock gates, the gated tree and its balancing, the rule at the pin accesses, the power of
                     the gated netlist
-r11c to grt-full    ``release11.rst``, the global route of the gated tree: the clock detours at a reserve of
-                    25% and the stage at 18%
+r11c to rel11       ``release11.rst``, the global route of the gated tree: the clock detours at a reserve of
+                    25% and the stage at 18%; the release candidate's run
 =================== ==========================================================================================

@@ -27,10 +27,15 @@ and open); this is the release's one miss.
 **Release 1.1 is not made.** It is to lower the power on the sign-off workload to 52 mW and give the top level
 10 ps of setup and 5 ps of hold, at the same function, pins, outline and clock; its targets stand as goals in
 `signoff/ntd.toml`. The current commit carries its RTL (clock gates on 4,057 more registers, every output equal
-to release 1.0's at every edge) and its flow changes (a planned clock tree, the tree's non-default rule kept in
-the ECO route, margins for the goals), but no run of it has reached sign-off: the gated clock tree needs more
-balancing than the flow gives it (section Closed and open, and `runs/power.rst`). The figures in the table below
-are release 1.0's.
+to release 1.0's at every edge) and its flow changes (a planned clock tree, scan chains ordered against the tree,
+the tree's non-default rule kept in the ECO route, margins for the goals, and global route's reserve on M3 to
+M7 lowered to 18%), but no run of it has reached sign-off. Run rel11, a `make signoff` from a clean clone whose
+stages used c360258's inputs, closed global route at +15.1 ps of setup and +9.8 ps of hold with no overflow and
+69,926 cells (release 1.0 at the same stage: 74,762); its detailed route reached 0 violations in 237 minutes (release 1.0: 107), and its eco stage, which read -1.5 ps of setup and -1.8 ps of hold on the
+extracted routed layout and changed 65 cells and 140 nets, was in the first iteration of its ECO route (214
+violations at half of it, after 12 minutes) when the run was stopped at the end of the session (section Closed
+and open,
+and `runs/release11.rst`). The figures in the table below are release 1.0's.
 
 ## Targets and results
 
@@ -96,23 +101,27 @@ Closed since release 1.0, toward release 1.1: release 1.0's power by class (`mak
 `runs/power_release.txt`); clock gates on 4,057 registers in the RTL, with the locked bench passing on the RTL and
 on the synthesised netlist, coverage and mutants as in `runs/power.rst`, and every output equal to release 1.0's
 at every edge (`make outputs_equal`, with its twin); a planned clock tree (leaves of up to 24 sinks within 40 um,
-no dummy loads); the tree's non-default rule on M4 to M7, kept by the eco stage; the goals of release 1.1 in
-`signoff/ntd.toml`.
+no dummy loads); the tree's non-default rule on M4 to M7, kept by the eco stage; scan chains ordered against
+the built tree (`flow/scan_order.tcl`, run order); global route of the gated netlist without overflow, at
++15.1 ps of setup and +9.8 ps of hold (run grt-adj); the goals of release 1.1 in `signoff/ntd.toml`.
 
 Open, release 1.1:
 
 - No run of the gated netlist has reached sign-off, so none of the release 1.1 goals is judged yet. At the tree
   its power is estimated at 45.0 mW against the target of 52 mW and release 1.0's 57.3 mW (run power-cts, the
   workload's activity at TT with placement parasitics, `runs/power.rst`).
-- The gated clock tree is not closed. The tree builder left the gates' branches 134 ps apart; the balancing
-  (`flow/clock_balance.tcl`) brings the port groups within 23 ps of the mean but leaves single leaves up to
-  50 ps off, so the tree stage failed 6,505 hold endpoints before repair (release 1.0: 3,630), ended with 8,907
-  hold buffers and -25.1 ps of hold, and global route with 75,310 cells (goal 74,766) and -170.4 ps of setup
-  (runs rel11a, grt-b). With a second round of repair on the ended route, global route closed at +5.0 ps of
-  setup and +7.2 ps of hold with no overflow, but 75,326 cells and two drivers at 490 ps of slew (run grt-c);
-  its detailed route had 21,993, 3,734, 2,878, 301 and 103 violations after its first five iterations
-  (103 minutes) when the session ended, and was stopped there. The insertion at SS is about
-  460 ps, against 312 ps in release 1.0.
+- The gated netlist's layout is not closed. With the chains ordered against the tree (run order), the tree
+  stage ends at -12.6 ps of hold after its repair, with 4,525 hold cells (release 1.0: 4,828). With 18% of M3
+  to M7 in reserve, global route ends at +15.1 ps of setup and +9.8 ps of hold (margin 10 ps), no overflow,
+  129 hold buffers and 69,926 cells (run grt-adj); at 25% the gated stage clocks, whose 24 gates stand within
+  10 um of each other by the die's middle, detoured around that spot and the stage ended at -203.9 ps of hold
+  (run r12). Detailed routing converges more slowly than release 1.0's: 23,045 violations after its first iteration, 564
+  after its fourth and 0 after its fourteenth, in 237 minutes at eight threads, against seven iterations and
+  107 minutes (run rel11, `runs/release11.rst`). The cause is not found; the
+  295 violations after the fifth iteration lay on M2 to M6 (end-of-line keep-out, shorts, spacing), and grt-c's
+  route, at a reserve of 25% and without the chain order, also converged slowly (103 violations after its
+  fifth iteration, against release 1.0's 3). The branch means of the insertion at SS lie between
+  422 and 480 ps (run r11c, whose tree rel11 repeats), against 312 ps in release 1.0.
 - Branch coverage reads 99.18% (361 of 364) against release 1.0's 99.21% (379 of 382), the goal in
   `signoff/ntd.toml`: the same three branches stay uncovered, and the enable conditions removed under the
   gates took 18 covered branches out of the count. The bench is locked, so this stands as a miss of the goal.
