@@ -107,7 +107,7 @@ The eco stage began at 13:58. On the extracted routed layout it read -1.5 ps of 
 -1.8 ps of hold, with two fanout violators (``place10856`` and ``place10857``, 67 and 61 loads against 40), and
 repaired 19 setup and 80 hold endpoints (50 hold buffers): 65 cells changed, added or moved and 140 nets to
 route again. Its ECO route had 214 violations at half of its first iteration, after 12 minutes (release
-1.0's whole first iteration took 11.4), when the run was stopped at the end of the session at 14:25.
+1.0's whole first iteration took 11.4), when the run was stopped at the end of the session.
 
 The database after detailed routing, with the stage's reports, was kept outside the repository with the
 build; no sign-off, power, clock report or release bar of the gated netlist exists yet, so no goal of release
