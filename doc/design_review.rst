@@ -257,7 +257,7 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - major
      - A release is a commit from which a clean-checkout ``make signoff`` passes: release 1.0 is a8a5766
        (tag ``ntd-1.0``), whose layout is that of 2f5e0d4 by content. Release 1.1 is named the same way.
-     - run release (a8a5766); release 1.1 is not yet made (run rel11 stopped in detailed route)
+     - run release (a8a5766); release 1.1 is not yet made (run rel11 stopped in the eco stage)
    * - V2
      - The clock network took 10.3 mW of the 26.0 mW outside the SRAM models, with 1,349 tree buffers and 790
        dummy loads from the tree builder's stock clustering of about ten sinks a leaf.
@@ -265,7 +265,7 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - A planned tree: leaves of up to 24 sinks within 40 um, gates clustered by eight within 60 um, no dummy
        loads, and the gated branches balanced after the tree (``flow/clock_balance.tcl``).
      - runs tree-plan, plan-grt, gate-tree, order, grt-adj; the power and the clock report of the routed
-       layout are not measured, since run rel11 stopped in detailed route
+       layout are not measured, since run rel11 stopped in the eco stage
    * - V3
      - 5,858 registers ran on the free-running clock, among them the latent entries, the register file's
        configuration and the result storage, which load only now and then.
@@ -273,7 +273,7 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - Clock gates from the design's own load conditions on 4,057 of them (NTD specification, section Scan and
        clock gating), every output unchanged at every edge.
      - bench on the RTL and both netlists; ``make outputs_equal``; power at sign-off not measured (run rel11
-       stopped in detailed route; estimate of run power-cts)
+       stopped in the eco stage; estimate of run power-cts)
    * - V4
      - Setup was met by 0.19 ps. After routing, seven endpoints from ``ctrl_step[0]`` to the array's
        activation registers failed through four BUFx2 fanout buffers in a row, and the eco stage took up the
@@ -288,7 +288,8 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - major
      - The rule covered M1 to M3, where the clock nets have only their pin accesses beside the rails. It now
        doubles the spacing on M4 to M7 only, where the clock wires run, and the eco stage keeps it.
-     - run eco-rule; the eco stage of the gated netlist has not run (run rel11 stopped before it)
+     - run eco-rule; run rel11's eco stage was stopped in its ECO route, so the rule's passage through a
+       whole ECO route of the gated netlist is not yet seen
    * - V6
      - 13,713 cells came between synthesis and layout, and the release bars' mutant count (25 of 30 by the
        design's own bench) stood.

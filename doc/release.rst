@@ -149,9 +149,10 @@ goals in ``signoff/ntd.toml``, and its work so far is recorded in Release 1.1: p
 1.1 run. The RTL since a8a5766 gates 4,057 more registers, so the figures above belong to release 1.0 only.
 
 Its candidate run, rel11, a ``make signoff`` from a clean clone on c360258's inputs, closed global route at
-+15.1 ps of setup and +9.8 ps of hold with no overflow and 69,926 cells, and its detailed route reached 0 violations in 237 minutes; its eco stage (-1.5 ps of setup and -1.8 ps of hold on
-the extracted routed layout, 65 cells and 140 nets changed) was stopped in the first iteration of its ECO
-route at the end of the session.
++15.1 ps of setup and +9.8 ps of hold with no overflow and 69,926 cells, and its detailed route reached 0
+violations in 237 minutes; its eco stage (-1.5 ps of setup and -1.8 ps of hold on the extracted routed
+layout, 65 cells and 140 nets changed) was stopped in the first iteration of its ECO route at the end of the
+session.
 No goal of release 1.1 is judged, since no run reached sign-off. To build the candidate, check out the current
 commit, link ``build/`` to an empty folder and run ``make signoff``; the detailed route alone took 237 minutes at
 eight threads in rel11.

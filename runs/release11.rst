@@ -49,16 +49,18 @@ First round: hold endpoints, buffers        1,761, 590       436, 129
 After the first round's route               -160.3, -203.3   -38.8, +9.8 ps
 Second round: setup endpoints repaired      920              19
 Overflow at the end                         5 gcells         0
-Setup, hold at the end (SS, FF)             -108.5, -203.9   +15.1, +9.8 ps
+Setup, hold at the end (worst corner)       -108.5, -203.9   +15.1, +9.8 ps
 Cells (without fill, taps and decaps)       71,339           69,926
 Hold cells (tree and global route)          6,016            4,880
 =========================================== ================ ================
 
 grt-adj's stage took 18 minutes and 2.9 GB. Its script is committed as c360258's ``flow/grt.tcl``, which
-differs from the one that ran only by writing the slack after each round to a report in place of the log and
-by a check that stops the stage if a route ended with overflow (seen to fail on r12's reports). Its database
-is the global route of the run of record below: the stage's inputs (the tree's database, the constraints and
-the scripts) are the same by content.
+differs from the one that ran only by writing the slack after each round to a report in place of the log, by
+deleting any congestion report of an earlier run at the start, and by a check that stops the stage if a route
+ended with overflow (seen to fail on r12's reports). Its database is the global route of the run of record
+below: the stage's inputs (the tree's database, the constraints and the scripts) are the same by content, so
+its database and reports were copied into rel11's build, and the stage's input stamp was written by ``make``
+from c360258's files, in place of running the stage a second time there.
 
 Run rel11
 ---------

@@ -560,5 +560,6 @@ tree-plan to order  ``power.rst``, release 1.0's power by class (``power_release
                     clock gates, the gated tree and its balancing, the rule at the pin accesses, the power of
                     the gated netlist
 r11c to rel11       ``release11.rst``, the global route of the gated tree: the clock detours at a reserve of
-                    25% and the stage at 18%; the release candidate's run
+                    25% and the stage at 18%; the release candidate's run; ``release11_reports.txt``,
+                    excerpts of its reports
 =================== ==========================================================================================

@@ -31,11 +31,11 @@ to release 1.0's at every edge) and its flow changes (a planned clock tree, scan
 the tree's non-default rule kept in the ECO route, margins for the goals, and global route's reserve on M3 to
 M7 lowered to 18%), but no run of it has reached sign-off. Run rel11, a `make signoff` from a clean clone whose
 stages used c360258's inputs, closed global route at +15.1 ps of setup and +9.8 ps of hold with no overflow and
-69,926 cells (release 1.0 at the same stage: 74,762); its detailed route reached 0 violations in 237 minutes (release 1.0: 107), and its eco stage, which read -1.5 ps of setup and -1.8 ps of hold on the
-extracted routed layout and changed 65 cells and 140 nets, was in the first iteration of its ECO route (214
-violations at half of it, after 12 minutes) when the run was stopped at the end of the session (section Closed
-and open,
-and `runs/release11.rst`). The figures in the table below are release 1.0's.
+69,926 cells (release 1.0 at the same stage: 74,762). Its detailed route reached 0 violations in 237 minutes
+(release 1.0: 107). Its eco stage read -1.5 ps of setup and -1.8 ps of hold on the extracted routed layout,
+changed 65 cells and 140 nets, and was in the first iteration of its ECO route (214 violations at half of it,
+after 12 minutes) when the run was stopped at the end of the session (section Closed and open, and
+`runs/release11.rst`). The figures in the table below are release 1.0's.
 
 ## Targets and results
 
@@ -115,13 +115,12 @@ Open, release 1.1:
   to M7 in reserve, global route ends at +15.1 ps of setup and +9.8 ps of hold (margin 10 ps), no overflow,
   129 hold buffers and 69,926 cells (run grt-adj); at 25% the gated stage clocks, whose 24 gates stand within
   10 um of each other by the die's middle, detoured around that spot and the stage ended at -203.9 ps of hold
-  (run r12). Detailed routing converges more slowly than release 1.0's: 23,045 violations after its first iteration, 564
-  after its fourth and 0 after its fourteenth, in 237 minutes at eight threads, against seven iterations and
-  107 minutes (run rel11, `runs/release11.rst`). The cause is not found; the
-  295 violations after the fifth iteration lay on M2 to M6 (end-of-line keep-out, shorts, spacing), and grt-c's
-  route, at a reserve of 25% and without the chain order, also converged slowly (103 violations after its
-  fifth iteration, against release 1.0's 3). The branch means of the insertion at SS lie between
-  422 and 480 ps (run r11c, whose tree rel11 repeats), against 312 ps in release 1.0.
+  (run r12). Detailed routing converges more slowly than release 1.0's: 23,045 violations after its first
+  iteration, 564 after its fourth and 0 after its fourteenth, in 237 minutes at eight threads, against seven
+  iterations and 107 minutes (run rel11, `runs/release11.rst`). The cause is not found; the 295 violations
+  after the fifth iteration lay on M2 to M6 (end-of-line keep-out, shorts, spacing), and grt-c's route, at a
+  reserve of 25% and without the chain order, also converged slowly (103 violations after its fifth
+  iteration, against release 1.0's 3). The branch means of the insertion at SS lie between 422 and 480 ps (run r11c, whose tree rel11 repeats), against 312 ps in release 1.0.
 - Branch coverage reads 99.18% (361 of 364) against release 1.0's 99.21% (379 of 382), the goal in
   `signoff/ntd.toml`: the same three branches stay uncovered, and the enable conditions removed under the
   gates took 18 covered branches out of the count. The bench is locked, so this stands as a miss of the goal.
