@@ -185,6 +185,71 @@ proc pin_neighbour_nets {block pin_name} {
 }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The detailed router keeps only the access points of a pin that lie inside a
+# worker's route box, and stops with DRT-1231 when a pin in the box has none
+# left. Global route's gcells are 570 nm wide, so a vertical gcell line falls
+# 12 nm inside every left-edge pin of u_tile0 and u_tile1 (36 nm wide, access
+# point at its centre): the worker to the left of that line holds the pin's
+# first 12 nm without its access point. The ECO route of run rel11b stopped so
+# on u_tile1's wd_in[204] and, routed again, on wd_in[203], each time in its
+# third iteration, whose workers end on that line. Before the route, the x gcell step grows by one database
+# unit at a time until no vertical line lies within 12 nm of a macro pin; the guides
+# keep their places, and each then covers the gcells that it overlaps.
+proc macro_pin_spans {block} {
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $spans
+}
+proc lines_in_spans {origin count step spans reach} {
+  set hits 0
+  foreach span $spans {
+    lassign $span low high
+    set k [expr {int(ceil(double($low - $reach - $origin) / $step))}]
+    set line [expr {$origin + $k * $step}]
+    if {$k >= 0 && $k < $count && $line <= $high + $reach} {
+      incr hits
+    }
+  }
+  return $hits
+}
+set gcell_grid [$block getGCellGrid]
+lassign [$gcell_grid getGridPatternX 0] x_origin x_count x_step
+lassign [$gcell_grid getGridPatternY 0] y_origin y_count y_step
+set pin_spans [macro_pin_spans $block]
+set reach [ord::microns_to_dbu 0.012]
+set cut [lines_in_spans $x_origin $x_count $x_step $pin_spans $reach]
+set stream [open $reports/eco.rpt a]
+puts $stream [format "gcell x step %.3f um: %d macro pins within 12 nm of a vertical line" [ord::dbu_to_microns $x_step] $cut]
+if {$cut > 0} {
+  set die_width [[$block getDieArea] dx]
+  set step $x_step
+  while {$cut > 0} {
+    incr step
+    if {$step > $x_step + 20} {
+      close $stream
+      error "eco: no gcell x step up to 20 dbu over [ord::dbu_to_microns $x_step] um clears the macro pins"
+    }
+    set count [expr {$die_width / $step + 1}]
+    set cut [lines_in_spans $x_origin $count $step $pin_spans $reach]
+  }
+  $gcell_grid resetGrid
+  $gcell_grid addGridPatternX $x_origin $count $step
+  $gcell_grid addGridPatternY $y_origin $y_count $y_step
+  puts $stream [format "gcell x step now %.3f um, %d lines: no macro pin within 12 nm of a vertical line" [ord::dbu_to_microns $step] $count]
+}
+close $stream
 if {[dict size $changed_insts] > 0 || $rerouted > 0} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
