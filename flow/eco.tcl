@@ -66,6 +66,93 @@ foreach inst [$block getInsts] {
 # route until they are routed again.
 remove_fillers
 global_route -start_incremental
+
+# Clock sinks far from their tree. The planned tree's leaves hold registers
+# within 40 um of their buffer, but the tree builder hung u_slab0.ce_q on an
+# upper net of the ungated tree, 109.5 um from its driver on a net of 199 um:
+# its clock read 111.6 ps of slew at TT against sign-off's 60 (run rel11b).
+# A register or clock gate more than 80 um (two leaf diameters) from the
+# driver of its clock net moves to the nearest leaf buffer (clkbuf_leaf_*) of
+# the same clock root; both nets are then routed again below.
+proc clock_root {inst} {
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [[$input getNet] getName]
+    }
+    set inst [$driver getInst]
+    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+      return [[$input getNet] getName]
+    }
+  }
+}
+proc is_clock_sink {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[regexp {^(SDFH|DFFH|SDFL|DFFL|DHL|DLL|ICG)} $master] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+set far_reach [ord::microns_to_dbu 80.0]
+set leaf_buffers [dict create]
+set far_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  lassign [$driver_inst getLocation] dx dy
+  set has_register 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![is_clock_sink $iterm]} {
+      continue
+    }
+    set has_register 1
+    lassign [[$iterm getInst] getLocation] sx sy
+    set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+    if {$distance > $far_reach} {
+      lappend far_sinks [list $iterm $net $distance]
+    }
+  }
+  if {$has_register && [string match "clkbuf_leaf_*" [$driver_inst getName]]} {
+    dict lappend leaf_buffers [clock_root $driver_inst] $driver_inst
+  }
+}
+set stream [open $reports/eco.rpt a]
+puts $stream "clock sinks more than 80 um from their clock driver: [llength $far_sinks]"
+foreach far $far_sinks {
+  lassign $far iterm net distance
+  set sink [$iterm getInst]
+  set root [clock_root [[$net getFirstOutput] getInst]]
+  lassign [$sink getLocation] sx sy
+  set best ""
+  set best_distance 0
+  if {[dict exists $leaf_buffers $root]} {
+    foreach buffer [dict get $leaf_buffers $root] {
+      lassign [$buffer getLocation] bx by
+      set distance_to [expr {abs($sx - $bx) + abs($sy - $by)}]
+      if {$best eq "" || $distance_to < $best_distance} {
+        set best $buffer
+        set best_distance $distance_to
+      }
+    }
+  }
+  set line [format "  %s on %s, %.1f um from its driver" [$sink getName] [$net getName] [ord::dbu_to_microns $distance]]
+  if {$best eq "" || $best_distance >= $distance} {
+    puts $stream "$line: no nearer leaf buffer of root $root, left"
+    continue
+  }
+  set new_net [[$best findITerm Y] getNet]
+  $iterm disconnect
+  $iterm connect $new_net
+  puts $stream [format "%s: moved to %s, %.1f um from %s" $line [$new_net getName] [ord::dbu_to_microns $best_distance] [$best getName]]
+}
+close $stream
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
