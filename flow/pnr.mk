@@ -143,13 +143,15 @@ $(DRT_DIR)/ntd.odb: $(BUILD)/drt.inputs
 # the last violations, repaired on the routed database's own parasitics
 # Any change makes the router visit every tile again, which takes about as
 # long as the first route's first iteration. The setup and hold margins are
-# the sign-off goals' 10 and 5 ps with 2 ps to spare, and a layout that
+# the sign-off goals' 10 and 5 ps, plus what the repaired paths lost between
+# the stage's estimate and sign-off in run rel11b (margins 12 and 7 ps gave
+# +6.5 ps of setup and +5.2 ps of hold), plus 2 ps to spare. A layout that
 # meets them passes through unchanged.
 ECO_SETTINGS = slew_margin=$(ECO_SLEW_MARGIN) cap_margin=$(ECO_CAP_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) hold_margin=$(ECO_HOLD_MARGIN)
 ECO_SLEW_MARGIN = 5
 ECO_CAP_MARGIN = 5
-ECO_SETUP_MARGIN = 12
-ECO_HOLD_MARGIN = 7
+ECO_SETUP_MARGIN = 20
+ECO_HOLD_MARGIN = 9
 
 $(BUILD)/eco.inputs: FORCE $(DRT_DIR)/ntd.odb
 	@$(PYTHON) flow/stamp.py $@ $(DRT_DIR)/ntd.odb $(PNR_SDC_FILES) flow/corners.tcl flow/extract.tcl flow/eco.tcl \
