@@ -257,23 +257,25 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - major
      - A release is a commit from which a clean-checkout ``make signoff`` passes: release 1.0 is a8a5766
        (tag ``ntd-1.0``), whose layout is that of 2f5e0d4 by content. Release 1.1 is named the same way.
-     - run release (a8a5766); release 1.1 is not yet made (run rel11 stopped in the eco stage)
+     - run release (a8a5766); release 1.1 is not yet made (run rel11b, on a kept build, ended SIGNOFF FAIL;
+       no run from an empty build has reached sign-off)
    * - V2
      - The clock network took 10.3 mW of the 26.0 mW outside the SRAM models, with 1,349 tree buffers and 790
        dummy loads from the tree builder's stock clustering of about ten sinks a leaf.
      - serious
      - A planned tree: leaves of up to 24 sinks within 40 um, gates clustered by eight within 60 um, no dummy
        loads, and the gated branches balanced after the tree (``flow/clock_balance.tcl``).
-     - runs tree-plan, plan-grt, gate-tree, order, grt-adj; the power and the clock report of the routed
-       layout are not measured, since run rel11 stopped in the eco stage
+     - runs tree-plan, plan-grt, gate-tree, order, grt-adj; run rel11b at sign-off: clock network 3.66 mW
+       (release 1.0: 10.31), 1,227 tree buffers, no dummy loads; but one register left on an upper tree net
+       read 111.6 ps of clock slew at TT (limit 60), answered in the eco stage by 6ec4b5b, not yet judged
    * - V3
      - 5,858 registers ran on the free-running clock, among them the latent entries, the register file's
        configuration and the result storage, which load only now and then.
      - serious
      - Clock gates from the design's own load conditions on 4,057 of them (NTD specification, section Scan and
        clock gating), every output unchanged at every edge.
-     - bench on the RTL and both netlists; ``make outputs_equal``; power at sign-off not measured (run rel11
-       stopped in the eco stage; estimate of run power-cts)
+     - bench on the RTL and both netlists; ``make outputs_equal``; run rel11b at sign-off: 7,494 of 9,357
+       registers on gated clocks, sequential power 4.84 mW (release 1.0: 10.09), total 45.06 mW
    * - V4
      - Setup was met by 0.19 ps. After routing, seven endpoints from ``ctrl_step[0]`` to the array's
        activation registers failed through four BUFx2 fanout buffers in a row, and the eco stage took up the
@@ -281,20 +283,22 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - major
      - The repair margins now aim at the top level's margins: setup 15 ps at global route, 12 ps setup and
        7 ps hold in the eco stage. The source register was not replicated in this release.
-     - run grt-adj, +15.1 ps of setup at global route; not judged on a routed layout yet (run rel11)
+     - run grt-adj, +15.1 ps of setup at global route; run rel11b at sign-off: +6.52 ps at SS, missing the goal
+       of 10 ps on the same kind of path (a decode and fanout buffers of 29 to 40 loads into ``u_stage``);
+       eco margin 20 ps in 7ea5cad, not yet judged
    * - V5
      - The eco stage dropped the clock trees' non-default rule from 87 nets before testing whether anything
        had changed, so the final database carried no rule on any clock net.
      - major
      - The rule covered M1 to M3, where the clock nets have only their pin accesses beside the rails. It now
        doubles the spacing on M4 to M7 only, where the clock wires run, and the eco stage keeps it.
-     - run eco-rule; run rel11's eco stage was stopped in its ECO route, so the rule's passage through a
-       whole ECO route of the gated netlist is not yet seen
+     - run eco-rule; run rel11b: the ECO route of 140 nets ended with 0 violations and all 148 clock nets that
+       carry the rule after the tree still carry it in the final database
    * - V6
      - 13,713 cells came between synthesis and layout, and the release bars' mutant count (25 of 30 by the
        design's own bench) stood.
      - minor
      - The gating removed 3,248 enable multiplexers at synthesis, and the planned tree about 450 tree buffers
        and every dummy load. The bench is locked, so the mutant count stands.
-     - run grt-adj, 69,926 cells at global route (release 1.0 at the same stage: 74,762); the release bars
-       of 1.1 have not run
+     - run grt-adj, 69,926 cells at global route (release 1.0 at the same stage: 74,762); run rel11b: 57,668
+       synthesised and 69,972 placed cells; the release bars of 1.1 have not run

@@ -10,7 +10,8 @@ NTD interface, and the design in NTD specification.
 The block is signed off at release 1.0, commit a8a5766 (NTD releases, section Release 1.0). Each measured
 figure below names the run that produced it and stands in a table of its section, and every one belongs to
 release 1.0. The RTL after a8a5766 adds clock gates and the flow a planned clock tree for release 1.1, which is
-not yet made, so those changes are not described here. The runs are listed in Runs, and run release is
+not yet made; section Release 1.1 candidate gives the figures of its one sign-off run, which are not a
+hand-off. The runs are listed in Runs, and run release is
 recorded in Release run.
 
 Outline
@@ -522,6 +523,63 @@ themselves.
    * - Wave time in the workload
      - 3,168 cycles
      - release
+
+Release 1.1 candidate
+---------------------
+
+Release 1.1 is not made, and nothing in this section is a hand-off figure: the views above are release
+1.0's. Run rel11b, the gated netlist's only sign-off so far, ended SIGNOFF FAIL (NTD releases, section Release
+1.1), and it did not start from an empty build. Its figures show what the top level can expect of 1.1 where
+they differ from 1.0's; the pins, outline, macros, clocks and modes are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - release 1.0
+     - rel11b
+     - Run
+   * - Power in the workload (estimate, with 12.4 mW stated for the SRAMs)
+     - 57.4 mW
+     - 45.1 mW
+     - release, rel11b
+   * - of which the clock network, sequential, combinational and repair cells
+     - 10.3, 10.1, 4.1 and 1.5 mW
+     - 3.7, 4.8, 3.9 and 1.2 mW
+     - release, rel11b
+   * - Energy of the workload run (31.1 us)
+     - 1,786 nJ
+     - 1,403 nJ
+     - release, rel11b
+   * - Mean clock arrival of ``core_clk`` at the registers, SS and FF
+     - not recorded
+     - 447.7 and 261.7 ps
+     - rel11b
+   * - Port registers against the mean arrival, SS (bar 44.45 ps)
+     - 28.4 ps
+     - 38.7 ps (latent group)
+     - release, rel11b
+   * - SRAM clock pins ahead of the register mean, SS
+     - not recorded
+     - 233 to 253 ps
+     - rel11b
+   * - Worst setup slack at SS, func
+     - +0.19 ps
+     - +6.52 ps
+     - release, rel11b
+   * - Worst hold slack at SS and FF
+     - +11.9 and +1.2 ps
+     - +8.3 and +5.2 ps
+     - release, rel11b
+   * - Static IR drop, bumps at 50 um
+     - 1.35%
+     - 1.28%
+     - release, rel11b
+
+The longer insertion comes from the clock gates and the balancing of the gated branches against the free
+tree (Release 1.1: power and margin). A top level that balances its own clock against the block's latency
+needs the release's views, not these figures.
 
 Known limits and open items
 ---------------------------

@@ -145,14 +145,20 @@ Release 1.1
 -----------
 
 Release 1.1 (lower power, and setup and hold margin for the top level) is not yet made. Its targets stand as
-goals in ``signoff/ntd.toml``, and its work so far is recorded in Release 1.1: power and margin, and in Release
-1.1 run. The RTL since a8a5766 gates 4,057 more registers, so the figures above belong to release 1.0 only.
+goals in ``signoff/ntd.toml``, and its work is recorded in Release 1.1: power and margin, and in Release 1.1
+run. The RTL since a8a5766 gates 4,057 more registers, so the figures above belong to release 1.0 only.
 
-Its candidate run, rel11, a ``make signoff`` from a clean clone on c360258's inputs, closed global route at
-+15.1 ps of setup and +9.8 ps of hold with no overflow and 69,926 cells, and its detailed route reached 0
-violations in 237 minutes; its eco stage (-1.5 ps of setup and -1.8 ps of hold on the extracted routed
-layout, 65 cells and 140 nets changed) was stopped in the first iteration of its ECO route at the end of the
-session.
-No goal of release 1.1 is judged, since no run reached sign-off. To build the candidate, check out the current
-commit, link ``build/`` to an empty folder and run ``make signoff``; the detailed route alone took 237 minutes at
-eight threads in rel11.
+The gated netlist's one sign-off so far, run rel11b (a ``make signoff`` in a clean clone that began at the eco
+stage on run rel11's kept routed layout, with the eco stage and everything after it at 2380592), ended::
+
+   SIGNOFF FAIL ntd (not signed off): 27 passed; failed: clocks, goals; not applicable: frozen, antenna, levels, faults, record
+
+Against the goals: power 45.06 mW (at most 52; release 1.0 57.35), hold +5.2 ps at FF and +8.3 ps at SS (at
+least 5), 69,972 placed cells (at most 74,766) were met; setup +6.52 ps at SS (at least 10) and branch coverage
+99.18% (at least 99.2, a pending row) were missed; and one register clock pin, ``u_slab0.ce_q``, read 111.6 ps
+of slew at TT against the locked 60. The eco stage's answers to the last two (the register moved to a leaf of
+its tree, margins of 20 and 9 ps) are in commits 6ec4b5b and 7ea5cad, and run rel11b2 repeats the eco stage and
+sign-off with them on the same routed layout. A release needs a clean-checkout ``make signoff`` from an empty
+``build/`` that passes; none has run for the gated netlist. To build the candidate, check out the current commit,
+link ``build/`` to an empty folder and run ``make signoff``; detailed route alone took 237 minutes at eight
+threads in rel11.

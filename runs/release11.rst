@@ -112,5 +112,124 @@ route again. Its ECO route had 214 violations at half of its first iteration, af
 1.0's whole first iteration took 11.4), when the run was stopped at the end of the session.
 
 The database after detailed routing, with the stage's reports, was kept outside the repository with the
-build; no sign-off, power, clock report or release bar of the gated netlist exists yet, so no goal of release
-1.1 is judged.
+build.
+
+Run rel11b: the eco stage and sign-off on rel11's routed layout
+---------------------------------------------------------------
+
+Run rel11b is a ``make signoff`` at eight threads in a clean clone of 7201595 (later brought to 2380592),
+with ``build/`` linked under /var/cache to a copy of rel11's kept build. Every stage through detailed route
+matched its input stamp by content (7201595 changed only documents after c360258), so ``make`` began at the
+eco stage. It is not a run from an empty ``build/``.
+
+How far that kept build equals one from an empty folder was measured by run repro, a ``make grt`` from an
+empty ``build/`` in a clean clone of 7201595 at eight threads (14:42 to 15:35). Its tree database was byte
+for byte the kept one, and so were its reports through the tree. Its global-route database differed in bytes,
+but its 73,601 instances (master, place, orientation, status), 71,741 nets (terminals, rules) and 736,247
+route guides were equal, and so were its timing, hold, electrical and antenna reports; the kept global route
+is grt-adj's (above). Detailed route from empty was not repeated, since it takes about four hours.
+
+The eco stage started at 14:41 on 7201595's script. The repair was rel11's (-1.5 ps of setup and -1.8 ps of
+hold before, 65 cells and 140 nets changed). The ECO route stopped twice with DRT-1231, both times in its
+third iteration: on ``u_tile1.u_macro/wd_in[204]``, and after the stage's retry with that net unrouted, on
+``wd_in[203]``. The attempts took 67 and 52 minutes, since every ECO route begins with passes over every
+tile (iteration 0 alone: 26 minutes, 661 and 685 violations). The third attempt was stopped at 16:50. The cause lies in the
+geometry: global route's gcells are 570 nm wide, and the vertical gcell line at x = 140.790 um falls 12 nm
+inside every left-edge pin of ``u_tile1`` (pins 36 nm wide from x = 140.778 um), as x = 89.490 um falls
+inside those of ``u_tile0``. The router's wires meet those pins at x = 140.790 and 140.796 um, so the access
+point lies at the pin's centre, right of the line. The router keeps only the access points of a pin that lie
+inside a worker's route box and stops with DRT-1231 when a pin in the box has none left (read in the
+router's source), so a worker whose edge is that line holds 12 nm of each pin and none of its access points.
+Both stops came in the third iteration; the router's worker offsets by iteration were not read, so that the
+third iteration's workers end on gcell line 247 is inferred from the stops, not shown. 521 macro pins lay within 12 nm of a vertical gcell line. Commit 2380592 widens the gcell
+x step for the ECO route, one database unit at a time, until none does: at 571 nm, none.
+
+The eco stage ran again from 16:50 on 2380592's script (the repair is deterministic and changed the same
+65 cells and 140 nets). Its ECO route reached 0 violations in six iterations and 58 minutes (752, 24, 12, 3,
+3 and 0), at a peak of 33.1 GB. The 148 clock nets that carry the tree's rule of double spacing on M4 to M7
+after the tree still carried it in the final database. The final stage, the views, the clock report and the
+picture followed, and sign-off ran from 18:07 to 18:33::
+
+   SIGNOFF FAIL ntd (not signed off): 27 passed; failed: clocks, goals; not applicable: frozen, antenna, levels, faults, record
+
+The lock check passed: the clone lies beside the lock folder. The failed items:
+
+- clocks: the clock slew at ``u_slab0.ce_q$_DFF_P_/CLK`` is 111.6 ps at TT (limit 60), in both modes; 1 of
+  9,357 clock pins. The tree builder hung this register on ``clknet_3_2_0_core_clk_regs``, an upper net of
+  the free-running tree, 109.5 um from its driver, on a net of 199 um of wire. It has sat there since the
+  tree (the same net in the tree, global-route and detailed-route databases). The flow's own reports do not
+  check clock slew at TT.
+- goals, setup_slack_ns: +6.52 ps at SS (goal 10). The worst path runs from ``launch_slot[0]`` through a
+  decode (AND2x4 of 32 loads, NAND2x2 of 14) and three fanout buffers of 29, 40 and 38 loads to
+  ``u_stage.g_buf[1].g_row[0].g_quarter[1].quarter_q[56]``; its neighbours ``quarter_q[48]``, ``[32]`` and
+  ``[40]`` follow at 6.6 to 7.8 ps. The eco stage had repaired to 12 ps on its estimate.
+- goals, branches_percent: 99.18% (goal 99.2), the row already in ``signoff/pending``.
+
+The other goals were met: power 45.06 mW (goal 52), hold +5.2 ps at FF and +8.3 ps at SS (goal 5), 69,972
+placed cells (goal 74,766), lines 100%, mutants 93.3% and 100% with the access bench. The own checks (``make
+own_checks``) passed, each twin failing on its broken copy: eight chains shift, no unknown output after reset,
+SLVT 2.9% of 69,972 cells, 45.5% of the core for the scan-inserted netlist, 11 view checks.
+
+Sign-off figures of rel11b (``signoff_rel11b.csv`` holds those that ``--record`` writes):
+
+======================================= =================================== ==========================
+Figure                                  release 1.0 (run release)           rel11b
+======================================= =================================== ==========================
+Power, sustained workload at TT         57.35 mW                            45.06 mW
+Setup at SS, TT, FF (func)              +0.19 ps at SS; TT, FF not recorded +6.52, +134.95, +174.08 ps
+Setup at SS, shift                      +683 ps                             +713.3 ps
+Hold at SS, TT, FF                      +11.9, +9.9, +1.2 ps                +8.3, +13.3, +5.2 ps
+Clock slew at the register pins, TT     within 60 ps                        111.6 ps at one pin
+Port registers against the mean arrival 28.4 ps                             38.7 ps (bar 44.45)
+Mean clock arrival of core_clk at SS    not recorded                        447.7 ps
+IR drop                                 1.35%                               1.28%
+Synthesised cells, placed cells         61,053, 74,766                      57,668, 69,972
+Core utilization laid out               51.3%                               49.9%
+Wire, vias                              606.1 mm, not recorded              635.4 mm, 800,110
+Mutants with the access bench           90%, 100%                           93.3%, 100%
+======================================= =================================== ==========================
+
+Power by class, measured the same way for both (``make power_classes``'s script on the run's sign-off
+``power/instances.tsv`` and final database; ``power_release.txt`` and ``power_rel11b.txt``):
+
+======================================== =============== ===============
+Class                                    release 1.0     rel11b
+======================================== =============== ===============
+Clock: tree buffers                      1,370, 8.86 mW  1,227, 3.63 mW
+Clock: dummy loads                       790, 1.43 mW    0
+Clock: clock gates                       38, 0.03 mW     63, 0.04 mW
+Sequential                               10.09 mW        4.84 mW
+Registers, of them on gated clocks       9,361, 3,437    9,357, 7,494
+Combinational (synthesised logic)        51,648, 4.10 mW 48,242, 3.93 mW
+Repair buffers                           11,559, 1.46 mW 11,083, 1.22 mW
+Of them hold buffers (cells named hold*) 5,391, 0.20 mW  4,930, 0.07 mW
+SRAM models, with the 12.4 mW stated     31.40 mW        31.40 mW
+Total                                    57.35 mW        45.06 mW
+======================================== =============== ===============
+
+The hold buffers that the repair's own log reports (RSZ-0032, which counts steps, not cells) were 1,624 at
+the tree and 472 at global route in release 1.0, and 3, 129 and 50 at the tree, global route and eco stage
+in rel11b; the database holds 4,930 cells named ``hold*`` against release 1.0's 5,391. The insertion at SS
+from the clock report of the final layout: registers of ``core_clk`` between 342.1 and 486.4 ps, mean
+447.7 ps; port groups within 38.7 ps (latent), 18.5 (command), 17.9 (result) and 26.2 (pass-through) of the
+mean; SRAM clocks 233 to 253 ps ahead of it. Release 1.0's clock report on its final layout was not kept; at
+its tree the register mean was estimated at 329 ps.
+
+Detailed route took 237 minutes (release 1.0: 107) and the eco stage 68 minutes (16:50 to 17:58), 58 of them
+routing (release 1.0: 31 and 27).
+
+Run rel11b2
+-----------
+
+Two fixes followed, each for one failed item:
+
+- 6ec4b5b: the eco stage reports every register or clock gate farther than 80 um (two leaf diameters) from
+  the driver of its clock net, and moves it to the nearest ``clkbuf_leaf_*`` of the same clock root, so that
+  both nets are routed again. On rel11's routed layout it finds ``u_slab0.ce_q`` (109.5 um; nearest leaf
+  ``clknet_leaf_9_core_clk_regs``, 57.9 um) and ``first_word_slab`` (83.9 um, on a gated clock with no leaf
+  buffer nearer, so it stays; its slew passed).
+- 7ea5cad: the eco stage's setup and hold margins are 20 and 9 ps (were 12 and 7): the goals plus what the
+  repaired paths lost between the stage's estimate and sign-off in rel11b (5.5 and 1.8 ps) plus 2 ps.
+
+Run rel11b2 is the ``make signoff`` of rel11b's clone brought to 7ea5cad, from its kept detailed route;
+the eco stage began at 18:39.

@@ -534,6 +534,42 @@ the worst hold slack, DRC the router's violations at the end of detailed routing
      - 0 after detailed route
      - detailed route 23,045, 3,999, 3,448, 564, 295, 163, 110, 89, 41, 29, 4, 3, 3 over iterations 0 to 12
        and 0 at iteration 13 (237 minutes); routed -1.5 ps setup, -1.8 ps hold; eco 65 cells, 140 nets
+   * - repro
+     - 12-21 14:42
+     - 7201595 clean clone, empty build
+     - 3
+     - global route (make grt)
+     - +15.1
+     - 0
+     - +9.8 ps
+     - 0
+     - not run
+     - tree database byte-identical to rel11's; global route: instances, nets and guides equal to the
+       kept ones
+   * - rel11b
+     - 12-21 14:41
+     - 7201595 clean clone on rel11's kept build; eco stage and after at 2380592
+     - 3
+     - sign-off: SIGNOFF FAIL, 27 passed; failed clocks, goals
+     - +6.52 (sign-off, SS)
+     - 0
+     - +5.2 ps (FF)
+     - 0
+     - 0
+     - ECO route stopped twice with DRT-1231 at 7201595 (gcell line 12 nm inside the tile SRAMs' pins);
+       at 2380592 0 violations in 58 minutes; 45.06 mW; 69,972 cells; clock slew 111.6 ps at
+       ``u_slab0.ce_q``
+   * - rel11b2
+     - 12-21 18:39
+     - rel11b's clone at 7ea5cad, from rel11's kept detailed route
+     - 3
+     - see ``release11.rst``, section Run rel11b2
+     - see there
+     - see there
+     - see there
+     - 0
+     - see there
+     - ``u_slab0.ce_q`` moved to a leaf (6ec4b5b); eco margins 20 and 9 ps (7ea5cad); 140 cells, 312 nets
 
 Records
 -------
@@ -559,7 +595,8 @@ eco-nbr to ci-7     ``release.rst``, the margins at global route, the ECO route'
 tree-plan to order  ``power.rst``, release 1.0's power by class (``power_release.txt``), the planned tree, the
                     clock gates, the gated tree and its balancing, the rule at the pin accesses, the power of
                     the gated netlist
-r11c to rel11       ``release11.rst``, the global route of the gated tree: the clock detours at a reserve of
-                    25% and the stage at 18%; the release candidate's run; ``release11_reports.txt``,
-                    excerpts of its reports
+r11c to rel11b2     ``release11.rst``, the global route of the gated tree: the clock detours at a reserve of
+                    25% and the stage at 18%; the release candidate's runs, their sign-off, power by class
+                    (``power_rel11b.txt``) and the comparison with release 1.0; ``release11_reports.txt``,
+                    excerpts of their reports; ``signoff_rel11b.csv``, ``layout_rel11b.png``
 =================== ==========================================================================================

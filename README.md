@@ -27,15 +27,28 @@ and open); this is the release's one miss.
 **Release 1.1 is not made.** It is to lower the power on the sign-off workload to 52 mW and give the top level
 10 ps of setup and 5 ps of hold, at the same function, pins, outline and clock; its targets stand as goals in
 `signoff/ntd.toml`. The current commit carries its RTL (clock gates on 4,057 more registers, every output equal
-to release 1.0's at every edge) and its flow changes (a planned clock tree, scan chains ordered against the tree,
-the tree's non-default rule kept in the ECO route, margins for the goals, and global route's reserve on M3 to
-M7 lowered to 18%), but no run of it has reached sign-off. Run rel11, a `make signoff` from a clean clone whose
-stages used c360258's inputs, closed global route at +15.1 ps of setup and +9.8 ps of hold with no overflow and
-69,926 cells (release 1.0 at the same stage: 74,762). Its detailed route reached 0 violations in 237 minutes
-(release 1.0: 107). Its eco stage read -1.5 ps of setup and -1.8 ps of hold on the extracted routed layout,
-changed 65 cells and 140 nets, and was in the first iteration of its ECO route (214 violations at half of it,
-after 12 minutes) when the run was stopped at the end of the session (section Closed and open, and
-`runs/release11.rst`). The figures in the table below are release 1.0's.
+to release 1.0's at every edge) and its flow (a planned clock tree, scan chains ordered against the tree, the
+tree's non-default rule kept through the ECO route, 18% of M3 to M7 reserved in global route, and the eco
+stage's fixes below).
+
+The gated netlist has now been signed off once, without passing: run rel11b, a `make signoff` in a clean clone
+that started from run rel11's kept build (its stages through detailed route matched their inputs by content,
+so the run began at the eco stage, with the eco stage and everything after it at 2380592), gave SIGNOFF FAIL
+with 27 checks passed and two failed (`runs/release11.rst`, section Run rel11b):
+
+- met: power 45.06 mW (goal 52; release 1.0 57.35), hold +5.2 ps at FF and +8.3 ps at SS (goal 5), 69,972
+  placed cells (goal 74,766), every locked limit but one, the own checks;
+- missed: setup +6.52 ps at SS (goal 10), on a decoded control net's fanout tree into `u_stage`;
+- failed: the clock slew at one register, `u_slab0.ce_q`, 111.6 ps at TT against 60, since the tree builder
+  hung it on an upper tree net 109.5 um from its driver;
+- the branch-coverage goal stays missed (99.18% against 99.2%, the pending row).
+
+The eco stage now moves such a register to the nearest leaf of its tree (6ec4b5b) and repairs to 20 ps of
+setup and 9 ps of hold (7ea5cad). Run rel11b2 runs the eco stage and sign-off again on the same routed layout
+with those fixes (`runs/release11.rst`, section Run rel11b2). Neither run started from an empty `build/`, so
+neither can make the release; run repro showed that a build from empty reproduces the kept one through global
+route (the tree database byte for byte; instances, nets and guides at global route). The figures in the table
+below are release 1.0's.
 
 ## Targets and results
 
@@ -103,32 +116,36 @@ on the synthesised netlist, coverage and mutants as in `runs/power.rst`, and eve
 at every edge (`make outputs_equal`, with its twin); a planned clock tree (leaves of up to 24 sinks within 40 um,
 no dummy loads); the tree's non-default rule on M4 to M7, kept by the eco stage; scan chains ordered against
 the built tree (`flow/scan_order.tcl`, run order); global route of the gated netlist without overflow, at
-+15.1 ps of setup and +9.8 ps of hold (run grt-adj); the goals of release 1.1 in `signoff/ntd.toml`.
++15.1 ps of setup and +9.8 ps of hold (run grt-adj); the goals of release 1.1 in `signoff/ntd.toml`; an
+ECO route of the gated netlist to 0 violations with the tree's rule kept on all 148 clock nets that carry it
+(run rel11b); the power of the gated netlist at sign-off, 45.06 mW, and by class in `runs/power_rel11b.txt`.
 
 Open, release 1.1:
 
-- No run of the gated netlist has reached sign-off, so none of the release 1.1 goals is judged yet. At the tree
-  its power is estimated at 45.0 mW against the target of 52 mW and release 1.0's 57.3 mW (run power-cts, the
-  workload's activity at TT with placement parasitics, `runs/power.rst`).
-- The gated netlist's layout is not closed. With the chains ordered against the tree (run order), the tree
-  stage ends at -12.6 ps of hold after its repair, with 4,525 hold cells (release 1.0: 4,828). With 18% of M3
-  to M7 in reserve, global route ends at +15.1 ps of setup and +9.8 ps of hold (margin 10 ps), no overflow,
-  129 hold buffers and 69,926 cells (run grt-adj); at 25% the gated stage clocks, whose 24 gates stand within
-  10 um of each other by the die's middle, detoured around that spot and the stage ended at -203.9 ps of hold
-  (run r12). Detailed routing converges more slowly than release 1.0's: 23,045 violations after its first
-  iteration, 564 after its fourth and 0 after its fourteenth, in 237 minutes at eight threads, against seven
-  iterations and 107 minutes (run rel11, `runs/release11.rst`). The cause is not found; the 295 violations
-  after the fifth iteration lay on M2 to M6 (end-of-line keep-out, shorts, spacing), and grt-c's route, at a
-  reserve of 25% and without the chain order, also converged slowly (103 violations after its fifth
-  iteration, against release 1.0's 3). The branch means of the insertion at SS lie between 422 and 480 ps (run r11c, whose tree rel11 repeats), against 312 ps in release 1.0.
+- No release: no run of the gated netlist has passed sign-off, and none has run from an empty `build/`. A
+  full run from empty takes about five and a half hours at eight threads (detailed route alone 237 minutes).
+- Setup margin: +6.52 ps at SS in rel11b against the goal of 10 ps. The worst paths run from `launch_slot[0]`
+  through a decode and three fanout buffers of 29 to 40 loads into `u_stage`, the structure of design review
+  item V4, whose source register is not replicated. Run rel11b2 repairs to 20 ps in the eco stage.
+- Clock slew at `u_slab0.ce_q` (111.6 ps at TT against 60) in rel11b; the eco stage's move of far clock sinks
+  (6ec4b5b) has not yet been judged by sign-off. The flow's own reports do not check clock slew at TT, and the
+  tree stage does not yet prevent such a sink.
 - Branch coverage reads 99.18% (361 of 364) against release 1.0's 99.21% (379 of 382), the goal in
   `signoff/ntd.toml`: the same three branches stay uncovered, and the enable conditions removed under the
-  gates took 18 covered branches out of the count. The bench is locked, so this stands as a miss of the goal.
-- `ctrl_step[0]`'s source register is not replicated (design review item V4); the margins of global route and
-  the eco stage are set for the goals instead.
-- The ECO route keeps the clock trees' non-default rule, now on M4 to M7 only. A full ECO route under it has
-  not run: the run on release 1.0's routed layout was stopped for memory at 60% of its first iteration, where
-  it had tracked the route with the rule dropped (run eco-rule).
+  gates took 18 covered branches out of the count. The bench is locked, so this stands as a miss of the goal
+  (pending row).
+- Detailed routing of the gated netlist converges more slowly than release 1.0's: 237 minutes and fourteen
+  iterations against 107 minutes and seven (run rel11); the cause is not found. Every ECO route passes over
+  every tile twice before it reaches the changed nets (58 minutes in rel11b for 140 nets).
+- The ECO route's gcell grid is widened to 571 nm so that no gcell line cuts a tile SRAM pin (2380592, after
+  two DRT-1231 stops in rel11b); detailed route itself still runs on the 570 nm grid, on which it did not stop.
+- Insertion grew: the registers of `core_clk` arrive between 342.1 and 486.4 ps at SS, mean 447.7 ps (rel11b,
+  `make clock_report`), and the latent port group lies 38.7 ps from the mean against the bar of 44.45 ps.
+  Release 1.0's clock report on its final layout was not kept (its tree-stage estimate: mean 329 ps).
+- The release 1.1 comparison with release 1.0 (power by class, tree, registers on gated clocks, hold buffers,
+  timing by corner, eco, route times) is in `runs/release11.rst` for rel11b; the table of the release itself
+  waits for the release run, as do the new layout picture in this README (rel11b's is
+  `runs/layout_rel11b.png`), the release bars, the release notes' figures and the integration notes'.
 
 Open, release 1.0:
 
