@@ -267,7 +267,8 @@ The runs are those of the runs table; Estimate against route and Release run rec
        loads, and the gated branches balanced after the tree (``flow/clock_balance.tcl``).
      - runs tree-plan, plan-grt, gate-tree, order, grt-adj; run rel11b at sign-off: clock network 3.66 mW
        (release 1.0: 10.31), 1,227 tree buffers, no dummy loads; but one register left on an upper tree net
-       read 111.6 ps of clock slew at TT (limit 60), answered in the eco stage by 6ec4b5b, not yet judged
+       read 111.6 ps of clock slew at TT (limit 60), answered in the eco stage by 6ec4b5b (run rel11b2:
+       52.6 ps, the clocks check passes)
    * - V3
      - 5,858 registers ran on the free-running clock, among them the latent entries, the register file's
        configuration and the result storage, which load only now and then.
@@ -285,7 +286,8 @@ The runs are those of the runs table; Estimate against route and Release run rec
        7 ps hold in the eco stage. The source register was not replicated in this release.
      - run grt-adj, +15.1 ps of setup at global route; run rel11b at sign-off: +6.52 ps at SS, missing the goal
        of 10 ps on the same kind of path (a decode and fanout buffers of 29 to 40 loads into ``u_stage``);
-       eco margin 20 ps in 7ea5cad, not yet judged
+       run rel11b2 with an eco margin of 20 ps: +3.98 ps, since the eco stage's repair does not time on the
+       routed parasitics; the finding stays open
    * - V5
      - The eco stage dropped the clock trees' non-default rule from 87 nets before testing whether anything
        had changed, so the final database carried no rule on any clock net.

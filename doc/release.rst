@@ -157,8 +157,11 @@ Against the goals: power 45.06 mW (at most 52; release 1.0 57.35), hold +5.2 ps 
 least 5), 69,972 placed cells (at most 74,766) were met; setup +6.52 ps at SS (at least 10) and branch coverage
 99.18% (at least 99.2, a pending row) were missed; and one register clock pin, ``u_slab0.ce_q``, read 111.6 ps
 of slew at TT against the locked 60. The eco stage's answers to the last two (the register moved to a leaf of
-its tree, margins of 20 and 9 ps) are in commits 6ec4b5b and 7ea5cad, and run rel11b2 repeats the eco stage and
-sign-off with them on the same routed layout. A release needs a clean-checkout ``make signoff`` from an empty
+its tree, margins of 20 and 9 ps) are in commits 6ec4b5b and 7ea5cad. Run rel11b2 repeated the eco stage and
+sign-off with them on the same routed layout: SIGNOFF FAIL with 28 checks passed and only goals failed, every
+locked limit met (clock slew 52.6 ps), power 45.07 mW, but setup +3.98 ps and hold +4.8 ps at FF, below the
+goals of 10 and 5 ps, since the eco stage's repair does not time on the routed parasitics (Release 1.1 run,
+section Run rel11b2). A release needs a clean-checkout ``make signoff`` from an empty
 ``build/`` that passes; none has run for the gated netlist. To build the candidate, check out the current commit,
 link ``build/`` to an empty folder and run ``make signoff``; detailed route alone took 237 minutes at eight
 threads in rel11.

@@ -109,7 +109,7 @@ The eco stage began at 13:58. On the extracted routed layout it read -1.5 ps of 
 -1.8 ps of hold, with two fanout violators (``place10856`` and ``place10857``, 67 and 61 loads against 40), and
 repaired 19 setup and 80 hold endpoints (50 hold buffers): 65 cells changed, added or moved and 140 nets to
 route again. Its ECO route had 214 violations at half of its first iteration, after 12 minutes (release
-1.0's whole first iteration took 11.4), when the run was stopped at the end of the session.
+1.0's whole first iteration took 11.4), when the run was stopped.
 
 The database after detailed routing, with the stage's reports, was kept outside the repository with the
 build.
@@ -232,4 +232,23 @@ Two fixes followed, each for one failed item:
   repaired paths lost between the stage's estimate and sign-off in rel11b (5.5 and 1.8 ps) plus 2 ps.
 
 Run rel11b2 is the ``make signoff`` of rel11b's clone brought to 7ea5cad, from its kept detailed route;
-the eco stage began at 18:39.
+the eco stage began at 18:39. It moved ``u_slab0.ce_q`` to ``clknet_leaf_9_core_clk_regs`` (and left
+``first_word_slab``), repaired 43 setup and 160 hold endpoints (102 hold buffers), and changed 140 cells and
+312 nets. Its ECO route reached 0 violations in four iterations (1,617, 68, 28, 0) and 49 minutes; the stage
+ended at 19:37. Sign-off ran from 19:47 to 20:12::
+
+   SIGNOFF FAIL ntd (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, levels, faults, record
+
+Every locked limit passed, the clock slew among them (worst 52.6 ps at TT against 60). The goals that failed:
+setup +3.98 ps at SS (goal 10), hold +4.8 ps at FF (goal 5; +7.9 ps at SS), and branch coverage (the pending
+row). Power 45.07 mW, 70,024 placed cells, IR drop 1.28%, port registers 38.8 ps from the mean.
+
+The higher margins made setup and hold worse, not better. The worst setup path is rel11b's
+(``launch_slot[0]`` to ``u_stage.g_buf[1].g_row[0].g_quarter[1].quarter_q[56]``), with the same cells. Timed
+on the routed layout before the repair (the detailed-route database with the stage's own extraction, in a
+session of its own), it had +7.0 ps, under both margins, and the repair did not touch it, although its own
+last line reads a worst slack of +20.4 ps against the margin of 20. The repair therefore does not time on the
+routed parasitics that the stage reads; the likeliest cause is that after ``global_route -start_incremental``
+the resizer estimates every net from the global route, but this is not shown. Until the eco stage's repair
+is seen to act on the routed timing, raising its margins buys nothing, and the setup and hold goals need
+their margin before routing (or finding 4's replication of the source of this fanout).

@@ -563,13 +563,14 @@ the worst hold slack, DRC the router's violations at the end of detailed routing
      - 12-21 18:39
      - rel11b's clone at 7ea5cad, from rel11's kept detailed route
      - 3
-     - see ``release11.rst``, section Run rel11b2
-     - see there
-     - see there
-     - see there
+     - sign-off: SIGNOFF FAIL, 28 passed; failed goals only
+     - +3.98 (sign-off, SS)
      - 0
-     - see there
-     - ``u_slab0.ce_q`` moved to a leaf (6ec4b5b); eco margins 20 and 9 ps (7ea5cad); 140 cells, 312 nets
+     - +4.8 ps (FF)
+     - 0
+     - 0
+     - ``u_slab0.ce_q`` moved to a leaf (6ec4b5b): clock slew 52.6 ps; eco margins 20 and 9 ps (7ea5cad):
+       140 cells, 312 nets, setup and hold goals missed; 45.07 mW; 70,024 cells
 
 Records
 -------
@@ -598,5 +599,5 @@ tree-plan to order  ``power.rst``, release 1.0's power by class (``power_release
 r11c to rel11b2     ``release11.rst``, the global route of the gated tree: the clock detours at a reserve of
                     25% and the stage at 18%; the release candidate's runs, their sign-off, power by class
                     (``power_rel11b.txt``) and the comparison with release 1.0; ``release11_reports.txt``,
-                    excerpts of their reports; ``signoff_rel11b.csv``, ``layout_rel11b.png``
+                    excerpts of their reports; ``signoff_rel11b.csv``, ``signoff_rel11b2.csv``, ``layout_rel11b.png``
 =================== ==========================================================================================

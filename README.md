@@ -31,7 +31,7 @@ to release 1.0's at every edge) and its flow (a planned clock tree, scan chains 
 tree's non-default rule kept through the ECO route, 18% of M3 to M7 reserved in global route, and the eco
 stage's fixes below).
 
-The gated netlist has now been signed off once, without passing: run rel11b, a `make signoff` in a clean clone
+The gated netlist has now been through sign-off twice, without passing. First run rel11b, a `make signoff` in a clean clone
 that started from run rel11's kept build (its stages through detailed route matched their inputs by content,
 so the run began at the eco stage, with the eco stage and everything after it at 2380592), gave SIGNOFF FAIL
 with 27 checks passed and two failed (`runs/release11.rst`, section Run rel11b):
@@ -44,8 +44,11 @@ with 27 checks passed and two failed (`runs/release11.rst`, section Run rel11b):
 - the branch-coverage goal stays missed (99.18% against 99.2%, the pending row).
 
 The eco stage now moves such a register to the nearest leaf of its tree (6ec4b5b) and repairs to 20 ps of
-setup and 9 ps of hold (7ea5cad). Run rel11b2 runs the eco stage and sign-off again on the same routed layout
-with those fixes (`runs/release11.rst`, section Run rel11b2). Neither run started from an empty `build/`, so
+setup and 9 ps of hold (7ea5cad). Run rel11b2 ran the eco stage and sign-off again on the same routed layout
+at 7ea5cad: SIGNOFF FAIL with 28 checks passed and only the goals failed. Every locked limit passed (clock
+slew 52.6 ps), power 45.07 mW and 70,024 placed cells met their goals, but setup +3.98 ps (goal 10) and hold
++4.8 ps at FF (goal 5) did not: the eco stage's repair does not time on the routed parasitics that it reads,
+so its higher margins bought nothing (`runs/release11.rst`, section Run rel11b2). Neither run started from an empty `build/`, so
 neither can make the release; run repro showed that a build from empty reproduces the kept one through global
 route (the tree database byte for byte; instances, nets and guides at global route). The figures in the table
 below are release 1.0's.
@@ -124,12 +127,16 @@ Open, release 1.1:
 
 - No release: no run of the gated netlist has passed sign-off, and none has run from an empty `build/`. A
   full run from empty takes about five and a half hours at eight threads (detailed route alone 237 minutes).
-- Setup margin: +6.52 ps at SS in rel11b against the goal of 10 ps. The worst paths run from `launch_slot[0]`
-  through a decode and three fanout buffers of 29 to 40 loads into `u_stage`, the structure of design review
-  item V4, whose source register is not replicated. Run rel11b2 repairs to 20 ps in the eco stage.
-- Clock slew at `u_slab0.ce_q` (111.6 ps at TT against 60) in rel11b; the eco stage's move of far clock sinks
-  (6ec4b5b) has not yet been judged by sign-off. The flow's own reports do not check clock slew at TT, and the
-  tree stage does not yet prevent such a sink.
+- Setup and hold margin: +3.98 ps at SS and +4.8 ps at FF in rel11b2 (+6.52 and +5.2 in rel11b) against the
+  goals of 10 and 5 ps. The worst paths run from `launch_slot[0]` through a decode and three fanout buffers of
+  29 to 40 loads into `u_stage`, the structure of design review item V4, whose source register is not
+  replicated. That path had +7.0 ps on the routed layout before the eco stage's repair, which left it
+  untouched while its own report read +20.4 ps: the repair does not time on the routed parasitics, most
+  likely because it estimates every net from the global route after `global_route -start_incremental` (not
+  shown). The goals need margin before routing, or a repair that sees the routed timing.
+- Clock slew: the tree builder can hang a register on an upper tree net (`u_slab0.ce_q`, 111.6 ps at TT in
+  rel11b). The eco stage now moves such a sink to a leaf (6ec4b5b; 52.6 ps in rel11b2), but the tree stage
+  does not prevent it, and the flow's own reports do not check clock slew at TT.
 - Branch coverage reads 99.18% (361 of 364) against release 1.0's 99.21% (379 of 382), the goal in
   `signoff/ntd.toml`: the same three branches stay uncovered, and the enable conditions removed under the
   gates took 18 covered branches out of the count. The bench is locked, so this stands as a miss of the goal
