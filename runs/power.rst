@@ -106,7 +106,7 @@ margin of 10, no overflow and 75,326 cells, above release 1.0's 74,766. Two AO21
 still read 491 and 471 ps of slew at six loads each in the array band, 35 to 55 um away, which the second round
 did not see either. Its detailed route (8 threads) had 21,993, 3,734, 2,878, 301 and 103 violations after
 its first five iterations, in 103 minutes, against release 1.0's 21,698, 2,897, 1,885, 31 and 3, and was
-stopped there at the end of the session::
+stopped there::
 
    slack_ps  from           to             endpoint
    5.0       ntd            u_lat_in       u_lat_in.owed_q[7]$_SDFF_PP0_/D
@@ -189,7 +189,7 @@ What is left
 ------------
 
 No run of the gated netlist has reached sign-off, so no goal of release 1.1 is judged. The gated tree is
-not closed, and neither fix tried late in the session helped:
+not closed, and neither of the last two fixes tried helped:
 
 - Half of the hold endpoints before repair are scan-in pins (1,351 of 2,863 in a trial of the balancing at a
   tolerance of 6 ps, the rest data pins). The chains are stitched by location before the tree exists, and

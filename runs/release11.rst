@@ -241,7 +241,9 @@ ended at 19:37. Sign-off ran from 19:47 to 20:12::
 
 Every locked limit passed, the clock slew among them (worst 52.6 ps at TT against 60). The goals that failed:
 setup +3.98 ps at SS (goal 10), hold +4.8 ps at FF (goal 5; +7.9 ps at SS), and branch coverage (the pending
-row). Power 45.07 mW, 70,024 placed cells, IR drop 1.28%, port registers 38.8 ps from the mean.
+row). Power 45.07 mW, 70,024 placed cells, IR drop 1.28%, port registers 38.8 ps from the mean. The own checks
+passed, each twin failing on its broken copy (SLVT 2.9% of 70,024 cells), and the hand-off recorded the verdict
+FAIL.
 
 The higher margins made setup and hold worse, not better. The worst setup path is rel11b's
 (``launch_slot[0]`` to ``u_stage.g_buf[1].g_row[0].g_quarter[1].quarter_q[56]``), with the same cells. Timed
