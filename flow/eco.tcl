@@ -278,11 +278,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # left. Global route's gcells are 570 nm wide, so a vertical gcell line falls
 # 12 nm inside every left-edge pin of u_tile0 and u_tile1 (36 nm wide, access
 # point at its centre): the worker to the left of that line holds the pin's
-# first 12 nm without its access point. The ECO route of run rel11b stopped so
-# on u_tile1's wd_in[204] and, routed again, on wd_in[203], each time in its
-# third iteration, whose workers end on that line. Before the route, the x gcell step grows by one database
-# unit at a time until no vertical line lies within 12 nm of a macro pin; the guides
-# keep their places, and each then covers the gcells that it overlaps.
+# first 12 nm without its access point. The ECO route of run rel11b stopped
+# with DRT-1231 on u_tile1's wd_in[204] and, routed again, on wd_in[203], each
+# time in its third iteration (that this iteration's workers end on the line is
+# inferred from the stops, not read from the router). Before the route, the x
+# gcell step grows by one database unit at a time until no vertical line lies
+# within 12 nm of a macro pin; the guides keep their places, and each then
+# covers the gcells that it overlaps.
 proc macro_pin_spans {block} {
   set spans {}
   foreach inst [$block getInsts] {

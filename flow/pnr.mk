@@ -140,13 +140,15 @@ $(DRT_DIR)/ntd.odb: $(BUILD)/drt.inputs
 	cp $(@D)/drt.odb $@
 	@grep -h "DRT-0199\|Total number of violations" $(@D)/drt.log | tail -n 2
 
-# the last violations, repaired on the routed database's own parasitics
+# the last violations, repaired after reading the routed database's own
+# parasitics; run rel11b2 showed that the repair does not act on them (its
+# worst path, +7.0 ps routed, was left untouched while the repair read +20.4 ps)
 # Any change makes the router visit every tile again, which takes about as
 # long as the first route's first iteration. The setup and hold margins are
-# the sign-off goals' 10 and 5 ps, plus what the repaired paths lost between
-# the stage's estimate and sign-off in run rel11b (margins 12 and 7 ps gave
-# +6.5 ps of setup and +5.2 ps of hold), plus 2 ps to spare. A layout that
-# meets them passes through unchanged.
+# the sign-off goals' 10 and 5 ps, plus what sign-off read below the margins
+# in run rel11b (margins 12 and 7 ps gave +6.5 ps of setup and +5.2 ps of
+# hold), plus 2 ps to spare; in run rel11b2 they gave +3.98 and +4.8 ps. A
+# layout that meets them passes through unchanged.
 ECO_SETTINGS = slew_margin=$(ECO_SLEW_MARGIN) cap_margin=$(ECO_CAP_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) hold_margin=$(ECO_HOLD_MARGIN)
 ECO_SLEW_MARGIN = 5
 ECO_CAP_MARGIN = 5
