@@ -133,7 +133,8 @@ Open, release 1.1:
   replicated. That path had +7.0 ps on the routed layout before the eco stage's repair, which left it
   untouched while its own report read +20.4 ps: the repair does not time on the routed parasitics, most
   likely because it estimates every net from the global route after `global_route -start_incremental` (not
-  shown). The goals need margin before routing, or a repair that sees the routed timing.
+  shown). The goals need margin before routing, or a repair that sees the routed timing. Both goals stand in
+  `signoff/pending` with these figures.
 - Clock slew: the tree builder can hang a register on an upper tree net (`u_slab0.ce_q`, 111.6 ps at TT in
   rel11b). The eco stage now moves such a sink to a leaf (6ec4b5b; 52.6 ps in rel11b2), but the tree stage
   does not prevent it, and the flow's own reports do not check clock slew at TT.
