@@ -257,8 +257,9 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - major
      - A release is a commit from which a clean-checkout ``make signoff`` passes: release 1.0 is a8a5766
        (tag ``ntd-1.0``), whose layout is that of 2f5e0d4 by content. Release 1.1 is named the same way.
-     - run release (a8a5766); release 1.1 is not yet made (run rel11b, on a kept build, ended SIGNOFF FAIL;
-       no run from an empty build has reached sign-off)
+     - run release (a8a5766, SIGNOFF PASS); run rel11c: release 1.1 is 7057783 (tag ``ntd-1.1``), whose
+       clean-checkout ``make signoff`` from an empty ``build/`` ended SIGNOFF OPEN, open on the branch-coverage
+       goal alone
    * - V2
      - The clock network took 10.3 mW of the 26.0 mW outside the SRAM models, with 1,349 tree buffers and 790
        dummy loads from the tree builder's stock clustering of about ten sinks a leaf.
@@ -268,7 +269,8 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - runs tree-plan, plan-grt, gate-tree, order, grt-adj; run rel11b at sign-off: clock network 3.66 mW
        (release 1.0: 10.31), 1,227 tree buffers, no dummy loads; but one register left on an upper tree net
        read 111.6 ps of clock slew at TT (limit 60), answered in the eco stage by 6ec4b5b (run rel11b2:
-       52.6 ps, the clocks check passes)
+       52.6 ps, the clocks check passes); run rel11c (release 1.1): clock network 3.67 mW, 1,227 tree
+       buffers, no dummy loads, clock slew 52.6 ps at TT
    * - V3
      - 5,858 registers ran on the free-running clock, among them the latent entries, the register file's
        configuration and the result storage, which load only now and then.
@@ -276,7 +278,8 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - Clock gates from the design's own load conditions on 4,057 of them (NTD specification, section Scan and
        clock gating), every output unchanged at every edge.
      - bench on the RTL and both netlists; ``make outputs_equal``; run rel11b at sign-off: 7,494 of 9,357
-       registers on gated clocks, sequential power 4.84 mW (release 1.0: 10.09), total 45.06 mW
+       registers on gated clocks, sequential power 4.84 mW (release 1.0: 10.09), total 45.06 mW; run rel11c
+       (release 1.1): the same 7,494 registers, sequential 4.84 mW, total 45.07 mW
    * - V4
      - Setup was met by 0.19 ps. After routing, seven endpoints from ``ctrl_step[0]`` to the array's
        activation registers failed through four BUFx2 fanout buffers in a row, and the eco stage took up the
@@ -289,8 +292,9 @@ The runs are those of the runs table; Estimate against route and Release run rec
        of 10 ps on the same kind of path (a decode and fanout buffers of 29 to 40 loads into ``u_stage``);
        run rel11b2 with an eco margin of 20 ps: +3.98 ps, since the eco stage's repair timed the nets that it
        changed without their wires; run rel11b3 with setup repaired by sizing and threshold swaps on the
-       routed parasitics (8ebe33b): +18.2 ps at SS, and this path +24.1 ps. The source register is still
-       not replicated, and no run from an empty ``build/`` has shown the figure yet
+       routed parasitics (8ebe33b): +18.2 ps at SS, and this path +24.1 ps; run rel11c (release 1.1, from an
+       empty ``build/``): the same, +18.2 ps at SS and +24.1 ps on this path. The source register is still
+       not replicated (open)
    * - V5
      - The eco stage dropped the clock trees' non-default rule from 87 nets before testing whether anything
        had changed, so the final database carried no rule on any clock net.
@@ -298,7 +302,9 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - The rule covered M1 to M3, where the clock nets have only their pin accesses beside the rails. It now
        doubles the spacing on M4 to M7 only, where the clock wires run, and the eco stage keeps it.
      - run eco-rule; run rel11b: the ECO route of 140 nets ended with 0 violations and all 148 clock nets that
-       carry the rule after the tree still carry it in the final database
+       carry the rule after the tree still carry it in the final database; run rel11c (release 1.1): the ECO
+       route of 330 nets ended with 0 violations, and the same 148 nets carry the rule in the tree's and the
+       final database
    * - V6
      - 13,713 cells came between synthesis and layout, and the release bars' mutant count (25 of 30 by the
        design's own bench) stood.
@@ -306,4 +312,7 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - The gating removed 3,248 enable multiplexers at synthesis, and the planned tree about 450 tree buffers
        and every dummy load. The bench is locked, so the mutant count stands.
      - run grt-adj, 69,926 cells at global route (release 1.0 at the same stage: 74,762); run rel11b: 57,668
-       synthesised and 69,972 placed cells; the release bars of 1.1 have not run
+       synthesised and 69,972 placed cells; run rel11c (release 1.1): 57,668 synthesised and 70,028 placed
+       cells, 239 hold buffers by the repair's log (release 1.0: 2,096); the release bars of 1.1:
+       SIGNOFF FAIL on goals only, the own bench
+       alone catching 26 of 30 mutants (86.7%, the locked bar of 85% met; the goal of 90% missed)

@@ -7,12 +7,13 @@ builds what the chip reads: the GDS, the LEF abstract, Liberty at SS, TT and FF,
 SPEF and the SDC of the modes ``func`` and ``shift``. The ports, registers and transfer rules are specified in
 NTD interface, and the design in NTD specification.
 
-The block is signed off at release 1.0, commit a8a5766 (NTD releases, section Release 1.0). Each measured
-figure below names the run that produced it and stands in a table of its section, and every one belongs to
-release 1.0. The RTL after a8a5766 adds clock gates and the flow a planned clock tree for release 1.1, which is
-not yet made; section Release 1.1 candidate gives the figures of its one sign-off run, which are not a
-hand-off. The runs are listed in Runs, and run release is
-recorded in Release run.
+The block's current release is 1.1, commit 7057783 (NTD releases, section Release 1.1): its sign-off ended
+SIGNOFF OPEN, every check passed but one goal of the project's own, branch coverage, which stays open. Release
+1.0, commit a8a5766, is signed off with SIGNOFF PASS (section Release 1.0 there). Both have the same ports, pin
+map, outline, macros, clocks, modes and locked limits. Each measured figure below names the run that produced
+it and stands in a table of its section: run rel11c is release 1.1's (Release 1.1 run, section Run rel11c) and
+run release is release 1.0's (Release run). Section Release 1.1 against release 1.0 lists the figures that
+changed. The runs are listed in Runs.
 
 Outline
 -------
@@ -185,18 +186,21 @@ bump pads to the cells, so what the block leaves of the 3% is the share of the c
      - Run
    * - Lattice offset from the die's corner, and the farthest core point from a bump
      - (48, 48) um, 33.9 um
-     - release
+     - rel11c, release
    * - Feed points of each net
      - 63
-     - release
+     - rel11c, release
    * - Static drop, worst net
-     - 1.35% of the supply (9.45 mV)
-     - release
+     - 1.28% of the supply (8.94 mV, ``VSS``; ``VDD`` 1.23%), at ``u_slab0``
+     - rel11c
    * - Share of the 3% limit that the block takes
-     - 45% (1.35% of 3%)
-     - release
+     - 43% (1.28% of 3%)
+     - rel11c
    * - Left to the chip
-     - 1.65% of the supply
+     - 1.72% of the supply
+     - rel11c
+   * - Static drop in release 1.0, worst net
+     - 1.35% of the supply (9.45 mV)
      - release
 
 The drop rests on the power of section Power, which is an estimate.
@@ -231,12 +235,20 @@ check. Both clocks enter on the south edge.
 Clock tree
 ^^^^^^^^^^
 
-The ``core_clk`` tree is built of LVT buffers (BUFx4 to BUFx12) for the registers, with the clock gates of the
-array, staging, drain and SRAM wrapper input registers inside it. The pass-through ranks hang on ungated branches.
-Each SRAM clock pin is driven by a BUFx8 of its own beside the macro, fed from the ungated tree at the point
-whose arrival comes nearest a lead of 60 ps over the registers at FF. The lead meets the macro's 50 ps input hold
-without chains of hold buffers. A lead of more than about 170 ps would break hold on the read data leaving the
-macro. ``apb_clk`` has a small tree in the south-east.
+The ``core_clk`` tree is built of LVT buffers for the registers, with leaves of up to 24 sinks within 40 um, no
+dummy loads, and the clock gates inside it, clustered by eight within 60 um. In release 1.1, 7,494 of the 9,357
+registers sit behind 63 clock gates (the array, staging, drain, SRAM wrapper input registers, latent entries,
+register file, gather and requantizer staging and result storage); after the tree, the gated branches are
+balanced against the free-running ones by delay buffers ahead of their gates. The pass-through ranks hang on
+ungated branches. Each SRAM clock pin is driven by a BUFx8 of its own beside the macro, fed from the ungated
+tree at the tap whose arrival comes nearest a lead of 60 ps over the registers at FF, plus the buffer's 12 ps.
+In release 1.0 the leads came out at 45 to 65 ps at FF. In release 1.1 the tree stage found two candidate
+taps for a target arrival of 189 ps at FF (register mean 261 ps; ``cts.log`` of run rel11c), and the leads
+came out at 131 to 150 ps at FF and 233 to 253 ps at SS. Hold into the macros is met with more room; the read
+data leaving them took hold buffers (195 on chains from ``u_tile1``'s outputs in one box of 6 x 11 um by its
+pin edge, run drtdiag). A lead of more than about 170 ps would break hold on that read data without such
+buffers. The tap choice is an open item (section Known limits and open items). ``apb_clk`` has a small tree
+in the south-east.
 
 .. list-table::
    :header-rows: 1
@@ -247,36 +259,50 @@ macro. ``apb_clk`` has a small tree in the south-east.
      - FF
      - Limit
      - Run
-   * - ``core_clk`` insertion at its 9,295 registers, minimum, mean and maximum
+   * - ``core_clk`` insertion at its 9,291 registers, minimum, mean and maximum
+     - 392.6, 447.6, 486.5 ps
+     - 226.5, 261.6, 297.1 ps
+     -
+     - rel11c
+   * - the same in release 1.0, at 9,295 registers
      - 271.3, 311.9, 386.8 ps
      - 164.5, 184.9, 228.9 ps
      -
      - release
    * - ``apb_clk`` insertion at its 66 registers, minimum, mean and maximum
-     - 81.4, 83.7, 95.0 ps
-     - 48.5, 50.3, 55.9 ps
+     - 82.2, 84.5, 96.7 ps
+     - 49.4, 51.1, 57.3 ps
      -
-     - release
+     - rel11c
    * - Port registers of each interface, largest distance from the mean arrival of their clock's registers
-     - 28.4 ps (latent)
-     - 18.8 ps (result)
+     - 38.9 ps (latent)
+     - 26.5 ps (latent)
      - 44.45 ps (5% of the period, the sign-off bar)
-     - release
+     - rel11c
    * - Skew within the port registers of one interface
-     - 5.1 to 31.7 ps
-     - 3.6 to 25.1 ps
+     - 10.5 to 70.7 ps
+     - 4.9 to 46.2 ps
      -
-     - release
+     - rel11c
    * - SRAM clock pins, arrival
-     - 184.9 to 244.1 ps
-     - 120.4 to 140.1 ps
+     - 194.4 to 215.0 ps
+     - 111.2 to 130.7 ps
      -
-     - release
+     - rel11c
    * - SRAM clock pins, lead over the mean arrival of the ``core_clk`` registers
+     - 232.6 to 253.2 ps
+     - 130.9 to 150.4 ps
+     - about 170 ps
+     - rel11c
+   * - the same in release 1.0
      - 67.7 to 126.9 ps
      - 44.8 to 64.5 ps
      - about 170 ps
      - release
+
+The figures are ``make clock_report`` on the final layout with extracted parasitics (``build/ntd/final/reports/
+clock.rpt``). The latent group's skew of 70.7 ps at SS lies within its own 1,272 registers; the bar is on the
+distance from the mean, which is 38.9 ps.
 
 Reference of the port budgets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -482,11 +508,11 @@ constrained in ``func`` as well, because it follows the last flip-flop of its ch
      - Value
      - Run
    * - Flip-flops in each chain
-     - 1,170
-     - release
+     - 1,170 in chains 0 to 3, 1,169 in chains 4 to 7 (release 1.0: 1,170 in each)
+     - rel11c
    * - Scan shift simulation of the final netlist through the eight chains
      - passed
-     - release
+     - rel11c, release
 
 Power
 -----
@@ -509,28 +535,30 @@ themselves.
      - Value
      - Run
    * - Power of the block in the workload (estimate)
-     - 57.4 mW
-     - release
-   * - of which internal, switching and leakage
-     - 36.7, 7.3 and 0.9 mW
-     - release
-   * - of which the SRAM macros, the clock network, sequential and combinational cells
-     - 31.4, 10.3, 10.1 and 5.6 mW
-     - release
+     - 45.1 mW (release 1.0: 57.4 mW)
+     - rel11c, release
+   * - of which internal, switching and leakage, without the 12.4 mW stated for the SRAMs
+     - 26.8, 5.0 and 0.9 mW (release 1.0: 36.7, 7.3 and 0.9 mW)
+     - rel11c, release
+   * - of which the SRAM macros (the 12.4 mW stated among them), the clock network, sequential and
+       combinational cells (repair buffers among them)
+     - 31.4, 3.7, 4.8 and 5.2 mW (release 1.0: 31.4, 10.3, 10.1 and 5.6 mW)
+     - rel11c, release
    * - Energy of the workload run (31.1 us)
-     - 1,786 nJ
-     - release
+     - 1,403 nJ (release 1.0: 1,786 nJ)
+     - rel11c, release
    * - Wave time in the workload
      - 3,168 cycles
-     - release
+     - rel11c, release
 
-Release 1.1 candidate
----------------------
+The power by class, measured the same way for both releases (``make power_classes``), is in Release 1.1 run,
+section Release 1.1 against release 1.0.
 
-Release 1.1 is not made, and nothing in this section is a hand-off figure: the views above are release
-1.0's. The gated netlist's latest sign-off, run rel11b3, ended SIGNOFF FAIL on the pending list alone (NTD
-releases, section Release 1.1), and it did not start from an empty build. Its figures show what the top level
-can expect of 1.1 where they differ from 1.0's; the pins, outline, macros, clocks and modes are unchanged.
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.1 changes no pin, outline, macro, clock, mode or port budget: its pin map equals release 1.0's pin by
+pin (Release 1.1 run, section Run rel11c). What the top level sees change:
 
 .. list-table::
    :header-rows: 1
@@ -538,54 +566,55 @@ can expect of 1.1 where they differ from 1.0's; the pins, outline, macros, clock
 
    * - Figure
      - release 1.0
-     - rel11b3
+     - release 1.1
      - Run
    * - Power in the workload (estimate, with 12.4 mW stated for the SRAMs)
      - 57.4 mW
      - 45.1 mW
-     - release, rel11b3
+     - release, rel11c
    * - of which the clock network, sequential, combinational and repair cells
      - 10.3, 10.1, 4.1 and 1.5 mW
      - 3.7, 4.8, 3.9 and 1.2 mW
-     - release, rel11b3
+     - release, rel11c
    * - Energy of the workload run (31.1 us)
      - 1,786 nJ
      - 1,403 nJ
-     - release, rel11b3
+     - release, rel11c
    * - Mean clock arrival of ``core_clk`` at the registers, SS and FF
-     - not recorded
+     - 311.9 and 184.9 ps
      - 447.6 and 261.6 ps
-     - rel11b3
+     - release, rel11c
    * - Port registers against the mean arrival, SS (bar 44.45 ps)
      - 28.4 ps
      - 38.9 ps (latent group)
-     - release, rel11b3
+     - release, rel11c
    * - SRAM clock pins ahead of the register mean, SS
-     - not recorded
-     - 233 to 253 ps
-     - rel11b3
+     - 67.7 to 126.9 ps
+     - 232.6 to 253.2 ps
+     - release, rel11c
    * - Worst setup slack at SS, func
      - +0.19 ps
      - +18.2 ps
-     - release, rel11b3
+     - release, rel11c
    * - Worst hold slack at SS and FF
      - +11.9 and +1.2 ps
      - +7.8 and +7.0 ps
-     - release, rel11b3
+     - release, rel11c
    * - Static IR drop, bumps at 50 um
      - 1.35%
      - 1.28%
-     - release, rel11b3
+     - release, rel11c
 
 The longer insertion comes from the clock gates and the balancing of the gated branches against the free
-tree (Release 1.1: power and margin). A top level that balances its own clock against the block's latency
-needs the release's views, not these figures.
+tree (Release 1.1: power and margin). The port budgets count from the mean arrival at each corner (section
+Reference of the port budgets), so a top level that balances its clock against the block's latency takes
+release 1.1's views, not release 1.0's.
 
 Known limits and open items
 ---------------------------
 
-The block is signed off; the pending list is empty. The figures that leave little room, and the release bars'
-miss, are:
+Release 1.1's sign-off ended SIGNOFF OPEN: every check passed but the goals, where one goal of the project's
+own, branch coverage, stays open. The figures that leave little room, and the open items, are:
 
 .. list-table::
    :header-rows: 1
@@ -595,20 +624,36 @@ miss, are:
      - Figure
      - Run
    * - Sign-off verdict on the final layout
-     - SIGNOFF PASS with the pending list empty (Release run, section Sign-off)
-     - release
+     - SIGNOFF OPEN: branch coverage 99.18% against the project's goal of 99.2%, in the pending list (NTD
+       releases, section Release 1.1)
+     - rel11c
    * - Worst setup slack at SS, func
-     - +0.19 ps, ``u_gather.rotate_selects_q[50]`` to ``tile_wdata[162]``
-     - release
+     - +18.2 ps, ``u_core_reset.stage2_q`` to ``lat_ready[0]``; the worst internal path +24.1 ps, from
+       ``launch_slot[0]`` into ``u_stage``
+     - rel11c
    * - Worst hold slack, both modes
-     - +1.2 ps at FF, +11.9 ps at SS
-     - release
+     - +7.0 ps at FF, +7.8 ps at SS
+     - rel11c
    * - Worst slew against Liberty's 320 ps
-     - 293.7 ps at SS, 265.7 ps at FF
-     - release
+     - 303.8 ps at SS, 274.6 ps at FF
+     - rel11c
+   * - Clock slew at the register pins against 60 ps, TT
+     - 52.6 ps
+     - rel11c
+   * - Port registers against the mean arrival, bar 44.45 ps
+     - 38.9 ps (latent group, SS)
+     - rel11c
+   * - SRAM clock lead over the register mean
+     - 131 to 150 ps at FF, against the tree stage's target of 72 ps: the tap choice found two candidates
+       (section Clock tree)
+     - rel11c
    * - Mutants caught
-     - 27 of 30 with the access bench; 25 of 30 (83.3%) by the design's own bench alone, which a release
-       counts: the release bars are not met (NTD releases, section Release bars)
+     - 28 of 30 with the access bench; 26 of 30 (86.7%) by the design's own bench alone, which a release
+       counts: the locked bar of 85% is met, the project's goal of 90% is not (NTD releases, section Release
+       1.1)
+     - rel11c
+   * - Release 1.0's release bars
+     - 25 of 30 (83.3%) by the design's own bench alone, bar 85% (NTD releases, section Release bars)
      - release, mut-own
 
 The timing views are written from the database that was signed off.

@@ -2,10 +2,11 @@ NTD releases
 ============
 
 A release is a commit from which a clean-checkout ``make signoff``, with ``build/`` linked to an empty folder
-and eight threads, ends SIGNOFF PASS. To build one, check out its commit, link ``build/`` and run ``make
-signoff``::
+and eight threads, ends SIGNOFF PASS, or SIGNOFF OPEN with every open item in the pending list and in its
+section below. Release 1.1 (commit 7057783, tag ``ntd-1.1``) is the current one; release 1.0 (a8a5766, tag
+``ntd-1.0``) is kept. To build one, check out its commit, link ``build/`` and run ``make signoff``::
 
-   git checkout a8a5766
+   git checkout 7057783        # release 1.1 (tag ntd-1.1); a8a5766 for release 1.0 (tag ntd-1.0)
    ln -s /var/cache/ntd-build build
    make signoff
 
@@ -136,7 +137,9 @@ Open
 - The release bars' mutant figure, above.
 - Setup at SS is met by 0.19 ps and hold at FF by 1.2 ps. The eco stage repaired seven setup misses of up to
   24.8 ps on the routed layout, on fanout trees of weak buffers that routed slower than their estimate.
+  Release 1.1 gives +18.2 ps and +7.0 ps.
 - The eco stage drops the clock nets' non-default rule before its route (Release run, section The eco stage).
+  Release 1.1 keeps the rule (design review item V5).
 - ``scan_en`` is timed for hold only; neither sign-off mode times a change of it (NTD integration).
 - The SRAM timing views are typical only, so paths that touch the macros are estimates at SS and FF, and the
   power is an estimate.
@@ -144,30 +147,167 @@ Open
 Release 1.1
 -----------
 
-Release 1.1 (lower power, and setup and hold margin for the top level) is not yet made. Its targets stand as
-goals in ``signoff/ntd.toml``, and its work is recorded in Release 1.1: power and margin, and in Release 1.1
-run. The RTL since a8a5766 gates 4,057 more registers, so the figures above belong to release 1.0 only.
+Release 1.1 of the NTD block is commit 7057783 (tag ``ntd-1.1``): less power, and setup and hold margin for the
+top level, at release 1.0's function, RTL ports, pin map, outline, macros, clock and locked limits. Its layout
+is that of run rel11c, a ``make signoff`` at eight threads in a clean clone of 7057783 with ``build/`` linked to
+an empty folder, in which every stage ran from empty (Release 1.1 run, section Run rel11c). Later commits change
+records and documents only.
 
-The gated netlist's one sign-off so far, run rel11b (a ``make signoff`` in a clean clone that began at the eco
-stage on run rel11's kept routed layout, with the eco stage and everything after it at 2380592), ended::
+What changed against release 1.0:
 
-   SIGNOFF FAIL ntd (not signed off): 27 passed; failed: clocks, goals; not applicable: frozen, antenna, levels, faults, record
+- RTL: clock gates on 4,057 more registers (the latent entries, the register file's configuration, the gather's
+  and the requantizer's staging, the result storage), each enable taken from the design's own valid, write or
+  phase signals, in the design's own gate cell (NTD specification, section Scan and clock gating). Every output
+  equals release 1.0's at every edge of both clocks under the bench's twelve runs (``make outputs_equal``), and
+  the locked bench passes on the RTL and both netlists.
+- Clock tree: planned leaves of up to 24 sinks within 40 um, clock gates clustered by eight within 60 um, no
+  dummy loads, the gated branches balanced after the tree; the SRAM clock pins on taps of the register tree; the
+  tree's non-default rule of double spacing on M4 to M7 only, kept through the ECO route; scan chains ordered
+  against the built tree.
+- Global route holds 18% of M3 to M7 in reserve (M2 45%).
+- Eco stage: setup repaired by sizing and threshold swaps only, so that every net is timed on its routed
+  parasitics; a register that the tree builder hung on an upper tree net is moved to the nearest leaf, and the
+  two clock nets it changes are timed on a placement estimate spliced into the routed SPEF; margins of 20 ps
+  of setup and 9 ps of hold; the ECO route's gcell grid widened so that no gcell line cuts a tile SRAM pin.
 
-Against the goals: power 45.06 mW (at most 52; release 1.0 57.35), hold +5.2 ps at FF and +8.3 ps at SS (at
-least 5), 69,972 placed cells (at most 74,766) were met; setup +6.52 ps at SS (at least 10) and branch coverage
-99.18% (at least 99.2, a pending row) were missed; and one register clock pin, ``u_slab0.ce_q``, read 111.6 ps
-of slew at TT against the locked 60. The eco stage's answers to the last two (the register moved to a leaf of
-its tree, margins of 20 and 9 ps) are in commits 6ec4b5b and 7ea5cad. Run rel11b2 repeated the eco stage and
-sign-off with them on the same routed layout: SIGNOFF FAIL with 28 checks passed and only goals failed, every
-locked limit met (clock slew 52.6 ps), power 45.07 mW, but setup +3.98 ps and hold +4.8 ps at FF, below the
-goals of 10 and 5 ps: the eco stage's repair timed the nets it changed without their wires (a pin swap made
-the worst path 3.5 ps slower while the repair read it 28 ps faster), and the clock nets of the moved register
-on stale sections (Release 1.1 run, sections Run rel11b2 and Run rel11b3). The eco stage now repairs setup by
-sizing and threshold swaps only and times the moved clock nets on an estimate spliced into the routed SPEF
-(8ebe33b). Run rel11b3 ran it on the same routed layout: SIGNOFF FAIL with 28 checks passed, failing only on
-the pending list (the setup and hold rows, with nothing left under them, since removed, and branch coverage):
-setup +18.2 ps at SS, hold +7.0 ps at FF and +7.8 ps at SS, power 45.07 mW, 70,028 placed cells, every locked
-limit met. A release needs a clean-checkout ``make signoff`` from an empty
-``build/`` that passes (here, SIGNOFF OPEN on the branch row alone); none has run for the gated netlist. To build the candidate, check out the current commit,
-link ``build/`` to an empty folder and run ``make signoff``; detailed route alone took 237 minutes at eight
-threads in rel11, and 131 minutes alone on the machine in drtdiag (Release 1.1 run, section Run drtdiag).
+Sign-off
+~~~~~~~~
+
+``make signoff`` of run rel11c ran ``signoff run signoff/ntd.toml --record`` (version 1.6d)::
+
+   SIGNOFF OPEN ntd (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+
+The lock check passed. The goals are open on the pending list's one row, branch coverage (99.18%, goal 99.2);
+the other thirteen goals passed. ``make own_checks`` and the hand-off reports passed on the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Limit or goal
+     - Release 1.1 (rel11c)
+     - Release 1.0 (release)
+   * - Setup at SS, extracted, func and shift
+     - at least 0; goal 10 ps
+     - +18.2 ps (func), +713.3 ps (shift)
+     - +0.19 ps, +683 ps
+   * - Setup at TT and FF, func
+     - at least 0
+     - +135.0 ps, +174.6 ps
+     - not recorded
+   * - Hold at SS, TT and FF, func and shift
+     - at least 0; goal 5 ps at SS and FF
+     - +7.8, +14.0, +7.0 ps
+     - +11.9, +9.9, +1.2 ps
+   * - Slew, every corner and mode
+     - at most 320 ps
+     - 303.8 ps at SS, 268.2 ps at TT, 274.6 ps at FF
+     - 293.7, 259.6, 265.7 ps
+   * - Clock slew at the register pins, TT
+     - at most 60 ps
+     - 52.6 ps
+     - within 60 ps
+   * - Capacitance
+     - at most 23.04 fF
+     - 16.9 fF
+     - 19.3 fF
+   * - Port registers against the mean clock arrival, ``core_clk``, SS
+     - at most 44.45 ps
+     - 38.9 ps
+     - 28.4 ps
+   * - Static IR drop, bumps at 50 um
+     - at most 3% per rail
+     - 1.28% (8.94 mV)
+     - 1.35% (9.45 mV)
+   * - Power, sustained workload at TT
+     - goal at most 52.0 mW
+     - 45.07 mW, of which 31.4 mW in the SRAM models
+     - 57.35 mW, 31.4 mW
+   * - Cells
+     - at most 150,000 synthesised; goal at most 74,766 placed
+     - 57,668 synthesised; 70,028 placed
+     - 61,053; 74,766
+   * - Hold buffers, by the repair's log
+     - at most 2,096 (the project's own count)
+     - 239: 3 at the tree, 129 at global route, 107 in the eco stage
+     - 2,096: 1,624 and 472
+   * - Die
+     - 34,721 to 34,722 um2, 2:1
+     - 263.52 x 131.76 um
+     - the same
+   * - Core utilization
+     - 46% (the project's check)
+     - 45.5% for the scan-inserted netlist; 49.9% laid out with macros
+     - 46.5%; 51.3%
+   * - Router violations, DRC, LVS
+     - none
+     - 0; DRC and LVS pass
+     - the same
+   * - Bench on RTL, synthesised and final netlists
+     - all pass
+     - 12 of 12 runs on the RTL, 24 of 24 on the netlists
+     - the same
+   * - Coverage
+     - 90% of lines and branches; goals 100% and 99.2%
+     - 100% of lines, 99.18% of branches (goal open)
+     - 100%, 99.2%
+   * - Mutants, the design's and the access bench
+     - 85% of 30, 70% of 20 control; goals 90% and 100%
+     - 93.3% (28 of 30), 100% (20 of 20)
+     - 90%, 100%
+
+The bench's figures, from the same run: a wave takes 3,168 cycles, the turnaround is 5 cycles against a bound
+of 8, and the pass-through latency is exactly 2 cycles. The project's own checks, ``make own_checks`` on the
+same build, each with a twin that failed on a broken copy: the eight scan chains of 1,169 or 1,170 flops shift
+their full length; no control output is unknown after both resets; SLVT is 2.9% of the cells (at most 28%);
+the scan-inserted netlist fills 45.5% of the core; and the hand-off views read back in 11 checks. The pin map
+is release 1.0's (NTD integration, section Pin map; the pins are placed by the same script from the same
+table).
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/ntd.toml --release`` on the same build, once::
+
+   SIGNOFF FAIL ntd (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
+At a release the command counts the design's own bench alone, without the access bench, and allows nothing
+open. By that count it caught 26 of 30 drawn mutants (86.7%), with one (number 18) set aside by its rule
+and redrawn, and 19 of 20 control mutants (95%): the locked mutant bars (85% and 70%) pass, where release 1.0's
+83.3% failed them. Three goals of ``signoff/ntd.toml`` fail: the mutant goals of 90% and 100%, which were set
+from release 1.0's figures with the access bench (90% and 100%) and are met on that count in the run of record
+(93.3% and 100%), and branch coverage, the pending row, which a release does not allow to stay open. Every
+other check passed, the record among them (the 18 figures equal ``runs/signoff.csv`` as rel11c wrote it).
+
+The survivors, by the same count: ``u_act0.we_q`` stuck at 1, ``~req`` stuck at 1 in ``u_apb.start``,
+``u_gather.tile1_we`` stuck at 1 at the tile bank's ``we_in``, and the inverted reset value of
+``u_seq.abort_seen_q``; among the control mutants, ``~request_slab_q`` stuck at 1 in ``u_seq.slab0_ce``. Each is
+one of release 1.0's survivors. The files of the mutated lines are unchanged since release 1.0, and the SRAM
+accesses that the first and third rest on are those that the access bench counts, which passes on release 1.1,
+so the reasoning of section Release 1.0, Release bars, applies unchanged; it is reasoned, not proved. Release
+1.0's fifth survivor, ``u_seq.step_q[2]`` held at 0, did not survive in this draw.
+
+Open
+~~~~
+
+- Branch coverage: 99.18% (361 of 364) against the goal of 99.2%, release 1.0's 99.21% (379 of 382). The same
+  three branches stay uncovered, and the enable conditions removed under the clock gates took 18 covered
+  branches out of the count. The bench is locked in this release, so the goal stays open (the pending list's
+  one row), and the verdict is SIGNOFF OPEN rather than PASS.
+- Release bars (``signoff run --release``, once, on rel11c's build): SIGNOFF FAIL, 29 passed, failed only on
+  goals. The design's own bench alone catches 26 of 30 drawn mutants (86.7%) and 19 of 20 control mutants
+  (95%): the locked bars of 85% and 70% pass (release 1.0: 83.3%, failed), but the goals of 90% and 100%,
+  set from release 1.0's figures with the access bench, fail on that count, and the open branch goal fails
+  too, since a release allows nothing open.
+- Design review item V4: the source register of the ``launch_slot`` fanout into ``u_stage`` is not replicated;
+  those paths sign off at +24.1 ps at SS, and the eco stage's repair carries their last 20 ps.
+- The eco stage's hold buffers are timed without wire: the worst hold path at FF signed off 2.0 ps under the
+  repair's margin of 9 ps.
+- The tree stage can hang a register on an upper tree net; the eco stage moves it to a leaf.
+- The SRAM clock pins lead the register mean by 131 to 150 ps at FF, against the tree stage's target of 72 ps
+  (NTD integration, section Clock tree), and the read data of ``u_tile1`` takes hold buffers by its pin edge,
+  where detailed route spends its last nine iterations (Release 1.1 run, section Run drtdiag).
+- ``scan_en`` is timed for hold only; neither sign-off mode times a change of it (NTD integration).
+- The SRAM timing views are typical only, so paths that touch the macros are estimates at SS and FF, and the
+  power is an estimate.

@@ -170,17 +170,17 @@ last register (so still no chain ends on a synchroniser's first stage) and chain
 lockup latch. Every shift path between two leaves then launches later than it captures. On grt-c's balanced
 tree, with the tree stage's own repairs after it (run order):
 
-=========================================== ============== ==============
-Tree stage, gated netlist                   placement order tree order
-=========================================== ============== ==============
-Hold endpoints under 10 ps before repair    6,495          3,142
-of which scan-in pins                       3,640          285
-of which data pins                          2,844          2,846
-Shift paths that change leaf                5,759          1,020
-Chain wire, Manhattan between registers     24.6 mm        51.2 mm
-Hold cells inserted by the stage            8,907          4,525
-Worst hold after the stage's repair         -25.2 ps       -12.9 ps
-=========================================== ============== ==============
+=========================================== ================ ================
+Tree stage, gated netlist                   placement order  tree order
+=========================================== ================ ================
+Hold endpoints under 10 ps before repair    6,495            3,142
+of which scan-in pins                       3,640            285
+of which data pins                          2,844            2,846
+Shift paths that change leaf                5,759            1,020
+Chain wire, Manhattan between registers     24.6 mm          51.2 mm
+Hold cells inserted by the stage            8,907            4,525
+Worst hold after the stage's repair         -25.2 ps         -12.9 ps
+=========================================== ================ ================
 
 Release 1.0's tree stage inserted 4,828 hold cells. The data-pin endpoints are unchanged: they are the same
 branch-to-branch skew on functional paths, which the chain order cannot reach.
@@ -188,7 +188,8 @@ branch-to-branch skew on functional paths, which the chain order cannot reach.
 What is left
 ------------
 
-No run of the gated netlist has reached sign-off, so no goal of release 1.1 is judged. The gated tree is
+When this record was written, no run of the gated netlist had reached sign-off, so no goal of release 1.1 was
+judged (the runs that did, and release 1.1 itself, run rel11c, are in Release 1.1 run). The gated tree was
 not closed, and neither of the last two fixes tried helped:
 
 - Half of the hold endpoints before repair are scan-in pins (1,351 of 2,863 in a trial of the balancing at a

@@ -185,8 +185,8 @@ Release bars
 
    SIGNOFF FAIL ntd (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, levels, faults
 
-Every other check passed, ``record`` among them (the 18 figures in ``runs/signoff.csv`` matched). The mutants
-item, counted by the design's own bench alone:
+Every other check passed, ``record`` among them (the 18 figures in ``runs/signoff.csv``, since kept as
+``runs/signoff_release10.csv``, matched). The mutants item, counted by the design's own bench alone:
 
 - all: 83.3%, 25 of 30 caught (bar 85%). Mutant 18 (a constant bit of ``u_gather.tile_we_q``'s write port) was
   set aside by the command's rule and redrawn. Survivors: 8 (``u_act0.we_q`` stuck at 1), 12 (``~req`` stuck at

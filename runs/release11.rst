@@ -338,7 +338,7 @@ With the two rows removed (4eeb85a), ``signoff run signoff/ntd.toml`` on the sam
    SIGNOFF FAIL ntd (not signed off): 28 passed; failed: record; open: goals; not applicable: frozen, antenna, levels, faults
 
 The goals are open on the branch row alone. The record check failed because a run without ``--record``
-compares the figures with ``runs/signoff.csv``, release 1.0's record (synthesised cells 57,668 against 61,053,
+compares the figures with ``runs/signoff.csv``, then release 1.0's record (synthesised cells 57,668 against 61,053,
 wire length 635.5 mm against 606.1 mm); ``make signoff`` writes the record instead, as in every run above.
 
 This run did not start from an empty ``build/``, so it cannot make the release. Its inputs through detailed
@@ -385,3 +385,120 @@ each driven by a BUFx2 or BUFx3 of 35 to 40 loads placed within 2 um of the box.
 database of 1.0 is kept; the likely lever is the hold buffering of the tile SRAMs' read data packed beside
 their pins, which a placement density screen along the pin edges, or a smaller lead of the SRAM clocks,
 would spread. Neither is in the flow, since either changes every stage from placement on.
+
+Run rel11c: release 1.1
+-----------------------
+
+Run rel11c is the ``make signoff`` of release 1.1: a clean clone of 7057783 with ``build/`` linked to an
+empty folder under /var/cache, at eight threads, alone on the machine. Times are UTC on 2026-12-22::
+
+   01:52:45  make signoff started; build/ empty
+   01:52:46  synthesis
+   01:54:07  floorplan, power grid and scan swap
+   01:55:06  placement
+   02:00:01  clock tree
+   02:04:12  global route: setup +15.1 ps, hold +9.8 ps, no overflow
+   02:13:17  detailed route: 0 violations after fourteen iterations (the router's own time 126 min, peak 30.0 GB)
+   04:22:00  eco stage: 151 cells, 330 nets; ECO route 1,676, 72, 30, 0 violations in 31 min (peak 34.0 GB)
+   05:00:13  final database, GDS, hand-off views, clock report, layout pictures, bumps
+   05:06:00  signoff run signoff/ntd.toml -j 8 --record
+   05:21:03  own checks and hand-off reports
+   05:23:56  make signoff ended, exit 0
+
+Through global route every report equals the kept build's of rel11 (grt-adj's global route, +15.1 ps of
+setup), as run repro had shown. Detailed route repeated rel11's and drtdiag's violation counts iteration by
+iteration (23,045, 3,999, 3,448, 564, 295, 163, 110, 89, 41, 29, 4, 3, 3, 0) in 129 minutes (126 by the router's own count; 131 in drtdiag, 237 in rel11), and its database equals rel11's
+kept one in every instance (177,233: master, place, orientation, status), every net's terminals and every
+net's routed wire length (71,739 nets). The eco stage
+repeated rel11b3's: it moved ``u_slab0.ce_q`` to ``clknet_leaf_9_core_clk_regs``, read -1.5 ps of setup and -1.8 ps of hold on
+the routed layout and +20.6 and +9.0 ps after the repair, changed 151 cells and 330 nets (its report is
+rel11b3's byte for byte), and took 38 minutes. The final database is rel11b3's byte for byte, and so are the
+final stage's timing, hold, electrical, antenna and skew reports; the GDS differs only in its header's date. Sign-off ended::
+
+   SIGNOFF OPEN ntd (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+
+The lock check passed (the clone lies beside the lock folder). The goals are open on the pending list's one
+row, branch coverage (99.176%, goal 99.2); the other thirteen goals passed: power 45.068 mW (at most 52),
+setup +18.2 ps (at least 10), hold +7.0 ps (at least 5), 70,028 placed cells (at most 74,766), wave 3,168,
+turnaround 5, pass-through 2, the die, lines 100%, mutants 93.3% and control mutants 100% with the access bench.
+Every figure of sign-off's report equals rel11b3's but the RTL simulation's run time (97 figures compared), so
+the figures of section Run rel11b3 are this release's: setup +18.2 ps at SS, +135.0 ps at TT, +174.6 ps at FF;
+hold +7.8, +14.0 and +7.0 ps; worst slew 303.8 ps at SS; clock slew 52.6 ps at TT; port registers 38.9 ps
+from the mean; IR drop 1.28%; 57,668 synthesised cells. ``--record`` wrote ``runs/signoff.csv``, now release
+1.1's record (release 1.0's is ``runs/signoff_release10.csv``). The own checks passed, each twin failing on
+its broken copy (eight chains of 1,169 or 1,170 flops shift, no unknown output after reset, SLVT 2.9% of
+70,028 cells, 45.5% of the core for the scan-inserted netlist, 11 view checks), and the hand-off recorded the
+verdict OPEN. The run took 3 hours 31 minutes.
+
+The sign-off's mutant notes give the figure that binds at a release: 83.3% of the drawn mutants by the design's
+own bench alone (bar 85%), 95.0% of the control mutants.
+
+The pin map was compared with release 1.0's (run pinmap-cmp): every block terminal's pin shapes (name,
+direction, layer, box; 1,318 signal pins and 47 M9 supply straps) and the die area were dumped from rel11c's
+detailed-route database and from the power-grid database of a ``make pdn`` in a clean clone of a8a5766, sorted,
+and compared: equal. The same comparison against a8a5766's floorplan database, which has no supply pins yet,
+fails (1,319 against 1,366 lines), so it tells a difference; on the signal pins alone that comparison is equal
+too.
+
+The release bars, ``signoff run signoff/ntd.toml --release --out build/signoff/release`` on the same build,
+once (05:24 to 05:40)::
+
+   SIGNOFF FAIL ntd (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
+At a release the command counts the design's own bench alone, without the access bench, and allows nothing
+open. By that count it caught 26 of 30 drawn mutants (86.7%), with one (number 18) set aside by its rule
+and redrawn, and 19 of 20 control mutants (95%): the locked mutant bars (85% and 70%) pass, where release 1.0's
+83.3% failed them. Three goals of ``signoff/ntd.toml`` fail: the mutant goals of 90% and 100%, which were set
+from release 1.0's figures with the access bench (90% and 100%) and are met on that count in the run of record
+(93.3% and 100%), and branch coverage, the pending row, which a release does not allow to stay open. Every
+other check passed, the record among them (the 18 figures equal ``runs/signoff.csv`` as rel11c wrote it).
+
+The survivors, by the same count: ``u_act0.we_q`` stuck at 1, ``~req`` stuck at 1 in ``u_apb.start``,
+``u_gather.tile1_we`` stuck at 1 at the tile bank's ``we_in``, and the inverted reset value of
+``u_seq.abort_seen_q``; among the control mutants, ``~request_slab_q`` stuck at 1 in ``u_seq.slab0_ce``. Each is
+one of release 1.0's survivors. The files of the mutated lines are unchanged since release 1.0, and the SRAM
+accesses that the first and third rest on are those that the access bench counts, which passes on release 1.1,
+so the reasoning of NTD releases, section Release bars, applies unchanged; it is reasoned, not proved. Release
+1.0's fifth survivor, ``u_seq.step_q[2]`` held at 0, did not survive in this draw.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.0 is run release (2f5e0d4's inputs, verdict at a8a5766), release 1.1 run rel11c (7057783). Power by
+class is ``make power_classes`` on each run's sign-off ``power/instances.tsv`` and final database
+(``power_release.txt``, ``power_release11.txt``); insertion and skew are ``make clock_report`` on the final
+layout (release 1.0's figures as recorded in NTD integration, section Clock tree, since its report file was not
+kept); timing is sign-off's, mode ``func``; cells by class count the final database by the class of
+``make power_classes``.
+
+============================================== =============================== ===============================
+Class                                          release 1.0 (release)           release 1.1 (rel11c)
+============================================== =============================== ===============================
+Power, sustained workload at TT                57.35 mW                        45.07 mW
+Clock network                                  10.31 mW                        3.67 mW
+Clock: tree buffers                            1,370 cells, 8.86 mW            1,227 cells, 3.63 mW
+Clock: dummy loads                             790 cells, 1.43 mW              0
+Clock: clock gates                             38 cells, 0.03 mW               63 cells, 0.04 mW
+Sequential                                     10.09 mW                        4.84 mW
+Combinational (synthesised logic)              51,648 cells, 4.10 mW           48,242 cells, 3.93 mW
+Repair buffers                                 11,559 cells, 1.46 mW           11,139 cells, 1.23 mW
+Of them hold buffers (cells named hold*)       5,391 cells, 0.20 mW            4,987 cells, 0.07 mW
+SRAM models, with the 12.4 mW stated           31.40 mW                        31.40 mW
+Registers, of them on gated clocks             9,361, 3,437                    9,357, 7,494
+Fill, taps and decaps                          109,634                         107,302
+Synthesised cells, placed cells                61,053, 74,766                  57,668, 70,028
+``core_clk`` insertion at SS: min, mean, max   271.3, 311.9, 386.8 ps          392.6, 447.6, 486.5 ps
+``core_clk`` insertion at FF: min, mean, max   164.5, 184.9, 228.9 ps          226.5, 261.6, 297.1 ps
+Skew (spread of the registers) at SS, FF       115.5, 64.4 ps                  93.9, 70.6 ps
+Port registers from the mean, worst group, SS  28.4 ps (latent)                38.9 ps (latent)
+SRAM clock lead over the register mean, SS     67.7 to 126.9 ps                232.6 to 253.2 ps
+Hold buffers by the repair's log               1,624 + 472 + 0 = 2,096         3 + 129 + 107 = 239
+Setup at SS, TT, FF                            +0.19 ps; TT, FF not recorded   +18.2, +135.0, +174.6 ps
+Hold at SS, TT, FF                             +11.9, +9.9, +1.2 ps            +7.8, +14.0, +7.0 ps
+Eco stage: cells changed, nets routed again    14, 26                          151, 330
+Detailed route                                 107 min, 7 iterations           129 min, 14 iterations
+Eco stage (of it ECO route)                    31 min (27)                     38 min (31)
+Wire, vias                                     606.1 mm, not recorded          635.5 mm, 800,580
+SLVT share                                     12.2%                           2.9%
+Static IR drop                                 1.35%                           1.28%
+============================================== =============================== ===============================

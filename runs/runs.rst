@@ -621,6 +621,41 @@ the worst hold slack, DRC the router's violations at the end of detailed routing
      - see Records
      - counts, instances and every net's routed length equal rel11's; after iteration 5 every violation in
        6 x 10 um at the foot of ``u_tile1``'s pin edge (85% cell area, 195 hold buffers on its read data)
+   * - rel11c
+     - 12-22 01:52
+     - clean clone of 7057783, ``build/`` empty (release 1.1)
+     - 3
+     - sign-off: SIGNOFF OPEN, 28 passed; open goals (the branch row)
+     - +18.2 (sign-off, SS)
+     - 0
+     - +7.0 ps (FF)
+     - 0
+     - 0
+     - release 1.1: 45.07 mW, 70,028 cells; detailed route equal to rel11's, final database equal to
+       rel11b3's byte for byte; 3 h 31 min
+   * - rel11c-release
+     - 12-22 05:24
+     - rel11c's build at 7057783, ``signoff run --release``
+     - 3
+     - release bars: SIGNOFF FAIL, 29 passed; failed goals (mutants 86.7% and control 95% by the own bench
+       alone against the goals of 90 and 100; the branch row); the locked mutant bars pass
+     - +18.2 (sign-off, SS)
+     - 0
+     - +7.0 ps (FF)
+     - 0
+     - 0
+     - the release bars of release 1.1, once
+   * - pinmap-cmp
+     - 12-22 04:55
+     - ``make pdn`` in a clean clone of a8a5766; rel11c's detailed-route database
+     - 3
+     - power grid (release 1.0's pins)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - every pin shape of 1,365 and the die equal to release 1.1's
 
 Records
 -------
@@ -653,4 +688,9 @@ r11c to rel11b3     ``release11.rst``, the global route of the gated tree: the c
                     ``signoff_rel11b3.csv``, ``layout_rel11b.png``, ``layout_rel11b3.png`` (``make picture``
                     in rel11b3); the eco stage's repair replayed (eco-replay);
                     where detailed route spends its tail (drtdiag)
+rel11c to           ``release11.rst``, sections Run rel11c and Release 1.1 against release 1.0: the release run,
+pinmap-cmp          its release bars, the pin map compared with release 1.0's; ``power_release11.txt``;
+                    ``signoff.csv`` (release 1.1's record; release 1.0's is ``signoff_release10.csv``);
+                    ``layout.png`` (``make picture`` in rel11c; release 1.0's is ``layout_release10.png``);
+                    ``release11_reports.txt``, excerpts of its reports
 =================== ==========================================================================================

@@ -1,4 +1,4 @@
-# written by signoff run signoff/ntd.toml --record in run rel11b (make signoff); release 1.0's record is signoff.csv
+# written by signoff run signoff/ntd.toml --record in run rel11b (make signoff); release 1.0's record is signoff_release10.csv, release 1.1's signoff.csv
 name,figure,value
 ntd,bench_passthrough_cycles,2
 ntd,bench_turnaround_cycles,5
