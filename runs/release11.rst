@@ -445,13 +445,13 @@ once (05:24 to 05:40)::
 
    SIGNOFF FAIL ntd (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
 
-At a release the command counts the design's own bench alone, without the access bench, and allows nothing
-open. By that count it caught 26 of 30 drawn mutants (86.7%), with one (number 18) set aside by its rule
-and redrawn, and 19 of 20 control mutants (95%): the locked mutant bars (85% and 70%) pass, where release 1.0's
-83.3% failed them. Three goals of ``signoff/ntd.toml`` fail: the mutant goals of 90% and 100%, which were set
-from release 1.0's figures with the access bench (90% and 100%) and are met on that count in the run of record
-(93.3% and 100%), and branch coverage, the pending row, which a release does not allow to stay open. Every
-other check passed, the record among them (the 18 figures equal ``runs/signoff.csv`` as rel11c wrote it).
+At a release the command counts the design's own bench alone, without the access bench, and allows nothing open.
+By that count it caught 26 of 30 drawn mutants (86.7%), with one (number 18) set aside by its rule and redrawn,
+and 19 of 20 control mutants (95%): the locked mutant bars (85% and 70%) pass, where release 1.0's 83.3% failed
+the first. Three goals of ``signoff/ntd.toml`` fail: the mutant goals of 90% and 100%, which were set from
+release 1.0's figures with the access bench (90% and 100%) and are met on that count in the run of record (93.3%
+and 100%), and branch coverage, the pending row, which a release does not allow to stay open. Every other check
+passed, the record among them (the 18 figures equal ``runs/signoff.csv`` as rel11c wrote it).
 
 The survivors, by the same count: ``u_act0.we_q`` stuck at 1, ``~req`` stuck at 1 in ``u_apb.start``,
 ``u_gather.tile1_we`` stuck at 1 at the tile bank's ``we_in``, and the inverted reset value of
