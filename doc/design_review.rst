@@ -313,6 +313,17 @@ The runs are those of the runs table; Estimate against route and Release run rec
        and every dummy load. The bench is locked, so the mutant count stands.
      - run grt-adj, 69,926 cells at global route (release 1.0 at the same stage: 74,762); run rel11b: 57,668
        synthesised and 69,972 placed cells; run rel11c (release 1.1): 57,668 synthesised and 70,028 placed
-       cells, 239 hold buffers by the repair's log (release 1.0: 2,096); the release bars of 1.1:
-       SIGNOFF FAIL on goals only, the own bench
-       alone catching 26 of 30 mutants (86.7%, the locked bar of 85% met; the goal of 90% missed)
+       cells, 239 hold buffers by the repair's log (release 1.0: 2,096); the release bars of 1.1: SIGNOFF
+       FAIL on goals only, the own bench alone catching 26 of 30 mutants (86.7%, the locked bar of 85% met;
+       the goal of 90% missed)
+   * - V7
+     - Release 1.1's SRAM clock pins lead the register mean by 131 to 150 ps at FF, against the tree stage's
+       target of 72 ps, and the read data of ``u_tile1`` takes hold buffers by its pin edge, where detailed
+       route spends its tail.
+     - major
+     - Not fixed in release 1.1, since the fix changes every stage from the tree on. The tap search takes
+       only buffers that ``core_clk`` reaches through ``clkbuf*`` buffers alone; the register tree hangs
+       below five of the tree builder's delay buffers, so only two early buffers of the other branch were
+       candidates. The search should follow any buffer of the tree.
+     - run rel11c: the tree stage's log (target 189.1 ps at FF, 2 candidate buffers) and its databases read
+       outside the flow; run drtdiag (where the tail lies)

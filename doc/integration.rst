@@ -247,8 +247,12 @@ taps for a target arrival of 189 ps at FF (register mean 261 ps; ``cts.log`` of 
 came out at 131 to 150 ps at FF and 233 to 253 ps at SS. Hold into the macros is met with more room; the read
 data leaving them took hold buffers (195 on chains from ``u_tile1``'s outputs in one box of 6 x 11 um by its
 pin edge, run drtdiag). A lead of more than about 170 ps would break hold on that read data without such
-buffers. The tap choice is an open item (section Known limits and open items). ``apb_clk`` has a small tree
-in the south-east.
+buffers. The cause lies in the tap search: it takes only buffers that ``core_clk`` reaches through buffers
+named ``clkbuf*`` alone, and in release 1.1 the tree builder put five delay buffers (``delaybuf_29`` to
+``delaybuf_33``) at the root of the register tree, so none of the register tree's buffers qualified, and the
+two candidates were the top buffers of the other branch (``clkbuf_0_core_clk`` and ``clkbuf_1_1_0_core_clk``),
+both early. It is an open item (section Known limits and open items); its fix changes every stage from the
+tree on. ``apb_clk`` has a small tree in the south-east.
 
 .. list-table::
    :header-rows: 1
@@ -644,8 +648,8 @@ own, branch coverage, stays open. The figures that leave little room, and the op
      - 38.9 ps (latent group, SS)
      - rel11c
    * - SRAM clock lead over the register mean
-     - 131 to 150 ps at FF, against the tree stage's target of 72 ps: the tap choice found two candidates
-       (section Clock tree)
+     - 131 to 150 ps at FF, against the tree stage's target of 72 ps: the tap search missed the register
+       tree behind the tree builder's delay buffers (section Clock tree)
      - rel11c
    * - Mutants caught
      - 28 of 30 with the access bench; 26 of 30 (86.7%) by the design's own bench alone, which a release

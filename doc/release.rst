@@ -305,9 +305,10 @@ Open
 - The eco stage's hold buffers are timed without wire: the worst hold path at FF signed off 2.0 ps under the
   repair's margin of 9 ps.
 - The tree stage can hang a register on an upper tree net; the eco stage moves it to a leaf.
-- The SRAM clock pins lead the register mean by 131 to 150 ps at FF, against the tree stage's target of 72 ps
-  (NTD integration, section Clock tree), and the read data of ``u_tile1`` takes hold buffers by its pin edge,
-  where detailed route spends its last nine iterations (Release 1.1 run, section Run drtdiag).
+- The SRAM clock pins lead the register mean by 131 to 150 ps at FF, against the tree stage's target of 72 ps,
+  since the tap search missed the register tree behind the tree builder's delay buffers (NTD integration,
+  section Clock tree), and the read data of ``u_tile1`` takes hold buffers by its pin edge, where detailed
+  route spends its last nine iterations (Release 1.1 run, section Run drtdiag).
 - ``scan_en`` is timed for hold only; neither sign-off mode times a change of it (NTD integration).
 - The SRAM timing views are typical only, so paths that touch the macros are estimates at SS and FF, and the
   power is an estimate.

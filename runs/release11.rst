@@ -440,6 +440,18 @@ and compared: equal. The same comparison against a8a5766's floorplan database, w
 fails (1,319 against 1,366 lines), so it tells a difference; on the signal pins alone that comparison is equal
 too.
 
+The SRAM clock pins lead the register mean by 131 to 150 ps at FF (clock report), where the tree stage aimed at
+72 ps: its log reads ``register mean arrival at FF 261.1 ps, SRAM tap target 189.1 ps, 2 buffers``. Read on
+rel11c's tree-stage databases (sessions outside the flow): the tap search of ``flow/sram_clock.tcl`` takes only
+``clkbuf*`` instances that ``core_clk`` reaches through ``clkbuf*`` instances alone, and the register tree's
+root, ``clkbuf_regs_0_core_clk``, hangs below five delay buffers of the tree builder (``delaybuf_29_core_clk``
+to ``delaybuf_33_core_clk``, BUFx12) on the port's net. Of the 1,084 ``clkbuf*`` instances whose chain is broken
+(in ``cts/tree.odb``), 952 stop at a clock gate, 119 at a balancing buffer and 13 at a delay buffer, so the only
+candidates were ``clkbuf_0_core_clk`` and ``clkbuf_1_1_0_core_clk``, the top of the other branch, both early.
+This is the cause of the long lead, and so of the hold buffers on ``u_tile1``'s read data that crowd the spot
+where detailed route spends its tail (run drtdiag). It is not fixed, since the fix changes every stage from the
+tree on.
+
 The release bars, ``signoff run signoff/ntd.toml --release --out build/signoff/release`` on the same build,
 once (05:24 to 05:40)::
 

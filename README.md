@@ -139,11 +139,16 @@ Open, release 1.1:
   clock with no nearer leaf, stays where it is.
 - Insertion grew: the registers of `core_clk` arrive between 392.6 and 486.5 ps at SS, mean 447.6 ps (release
   1.0: 271.3 to 386.8, mean 311.9), and the latent port group lies 38.9 ps from the mean against the bar of
-  44.45 ps. The SRAM clock pins lead the register mean by 233 to 253 ps at SS (release 1.0: 68 to 127 ps),
-  above the lead of about 170 ps beyond which the read data leaving the macro needs hold buffers (NTD
-  integration, section Clock tree).
-- Detailed routing converges slowly: fourteen iterations and 126 minutes in rel11c (release 1.0: seven and
-  107). From iteration 5 on every violation lies within 6 x 10 um at the foot of `u_tile1`'s pin edge, where
+  44.45 ps.
+- The SRAM clock pins lead the register mean by 131 to 150 ps at FF and 233 to 253 ps at SS (release 1.0: 45
+  to 65 and 68 to 127 ps), against the tree stage's target of 72 ps at FF, and the read data of `u_tile1`
+  takes hold buffers by its pin edge. Cause: the tap search (`flow/sram_clock.tcl`) takes only buffers that
+  `core_clk` reaches through `clkbuf*` buffers alone, and the tree builder put five delay buffers
+  (`delaybuf_29` to `delaybuf_33`) at the root of the register tree, so only the two top buffers of the other
+  branch, both early, were candidates (NTD integration, section Clock tree). Not fixed: the fix changes every
+  stage from the tree on.
+- Detailed routing converges slowly: fourteen iterations and 129 minutes in rel11c (126 by the router's own
+  count; release 1.0: seven and 107). From iteration 5 on every violation lies within 6 x 10 um at the foot of `u_tile1`'s pin edge, where
   582 cells cover 85% of the area, 195 of them hold buffers on the SRAM's read data (run drtdiag). A density
   screen along the SRAM pin edges, or a smaller SRAM clock lead, is not in the flow. Every ECO route passes
   over every tile before it reaches the changed nets (31 minutes in rel11c for 330 nets).
