@@ -99,8 +99,8 @@ SRAM access; constraints for the modes `func` and `shift`; synthesis that keeps 
 floorplan at the locked 2:1 die, power grid, scan swap and eight stitched chains with a lockup latch, ordered
 against the built tree; port buffers; placement at both corners with a fanout limit; a planned clock tree
 (leaves of up to 24 sinks within 40 um, no dummy loads, gated branches balanced) with the SRAM clock pins on
-taps of the register tree and its non-default rule on M4 to M7; hold margins set from the measured
-estimate-to-route error; global route with incremental repair and 18% of M3 to M7 in reserve; detailed
+buffers of their own fed from a tap of the tree, and its non-default rule on M4 to M7; hold margins set from the
+measured estimate-to-route error; global route with incremental repair and 18% of M3 to M7 in reserve; detailed
 routing; the eco stage that repairs the routed layout on its routed parasitics and routes the change to zero
 violations; the final database, GDS by KLayout; the hand-off views with their read-back check, the pin map and
 the hand-off reports; the project's own checks; CI with coverage and mutants; sign-off; release 1.0 (a8a5766)
@@ -147,11 +147,11 @@ Open, release 1.1:
   (`delaybuf_29` to `delaybuf_33`) at the root of the register tree, so only the two top buffers of the other
   branch, both early, were candidates (NTD integration, section Clock tree). Not fixed: the fix changes every
   stage from the tree on.
-- Detailed routing converges slowly: fourteen iterations and 129 minutes in rel11c (126 by the router's own
-  count; release 1.0: seven and 107). From iteration 5 on every violation lies within 6 x 10 um at the foot of `u_tile1`'s pin edge, where
-  582 cells cover 85% of the area, 195 of them hold buffers on the SRAM's read data (run drtdiag). A density
-  screen along the SRAM pin edges, or a smaller SRAM clock lead, is not in the flow. Every ECO route passes
-  over every tile before it reaches the changed nets (31 minutes in rel11c for 330 nets).
+- Detailed routing converges slowly: fourteen iterations and 129 minutes in rel11c (126 by the router's own count;
+  release 1.0: seven and 107). From iteration 5 on every violation lies within 6 x 10 um at the foot of
+  `u_tile1`'s pin edge, where 582 cells cover 85% of the area, 195 of them hold buffers on the SRAM's read data
+  (run drtdiag). A density screen along the SRAM pin edges, or a smaller SRAM clock lead, is not in the flow.
+  Every ECO route passes over every tile before it reaches the changed nets (31 minutes in rel11c for 330 nets).
 - When it moves a clock sink, the eco stage reads the routed SPEF twice for each corner and leaves two spliced
   SPEFs of 128 MB in `build/ntd/eco`; the far-sink move is a special case of the eco stage on top of the tree
   builder.
