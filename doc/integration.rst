@@ -238,9 +238,9 @@ Clock tree
 The ``core_clk`` tree is built of LVT buffers for the registers, with leaves of up to 24 sinks within 40 um, no
 dummy loads, and the clock gates inside it, clustered by eight within 60 um. In release 1.1, 7,494 of the 9,357
 registers sit behind 63 clock gates (the array, staging, drain, SRAM wrapper input registers, latent entries,
-register file, gather and requantizer staging and result storage); after the tree, the gated branches are
-balanced against the free-running ones by delay buffers ahead of their gates. The pass-through ranks hang on
-ungated branches. Each SRAM clock pin is driven by a BUFx8 of its own beside the macro, fed from the ungated
+register file, gather and requantizer staging and result storage). After the tree, the leaves' mean arrivals,
+gated and free-running, are brought to one target by buffers at the top of each subtree that is early. The
+pass-through ranks hang on ungated branches. Each SRAM clock pin is driven by a BUFx8 of its own beside the macro, fed from the ungated
 tree at the tap whose arrival comes nearest a lead of 60 ps over the registers at FF, plus the buffer's 12 ps.
 In release 1.0 the leads came out at 45 to 65 ps at FF. In release 1.1 the tree stage found two candidate
 taps for a target arrival of 189 ps at FF (register mean 261 ps; ``cts.log`` of run rel11c), and the leads
@@ -304,8 +304,8 @@ tree on. ``apb_clk`` has a small tree in the south-east.
      - about 170 ps
      - release
 
-The figures are ``make clock_report`` on the final layout with extracted parasitics (``build/ntd/final/reports/
-clock.rpt``). The latent group's skew of 70.7 ps at SS lies within its own 1,272 registers; the bar is on the
+The figures are ``make clock_report`` on the final layout with extracted parasitics
+(``build/ntd/final/reports/clock.rpt``). The latent group's skew of 70.7 ps at SS lies within its own 1,272 registers; the bar is on the
 distance from the mean, which is 38.9 ps.
 
 Reference of the port budgets
@@ -655,7 +655,7 @@ own, branch coverage, stays open. The figures that leave little room, and the op
      - 28 of 30 with the access bench; 26 of 30 (86.7%) by the design's own bench alone, which a release
        counts: the locked bar of 85% is met, the project's goal of 90% is not (NTD releases, section Release
        1.1)
-     - rel11c
+     - rel11c, rel11c-release
    * - Release 1.0's release bars
      - 25 of 30 (83.3%) by the design's own bench alone, bar 85% (NTD releases, section Release bars)
      - release, mut-own
