@@ -405,15 +405,17 @@ empty folder under /var/cache, at eight threads, alone on the machine. Times are
    05:21:03  own checks and hand-off reports
    05:23:56  make signoff ended, exit 0
 
-Through global route every report equals the kept build's of rel11 (grt-adj's global route, +15.1 ps of
-setup), as run repro had shown. Detailed route repeated rel11's and drtdiag's violation counts iteration by
-iteration (23,045, 3,999, 3,448, 564, 295, 163, 110, 89, 41, 29, 4, 3, 3, 0) in 129 minutes (126 by the router's own count; 131 in drtdiag, 237 in rel11), and its database equals rel11's
-kept one in every instance (177,233: master, place, orientation, status), every net's terminals and every
-net's routed wire length (71,739 nets). The eco stage
-repeated rel11b3's: it moved ``u_slab0.ce_q`` to ``clknet_leaf_9_core_clk_regs``, read -1.5 ps of setup and -1.8 ps of hold on
-the routed layout and +20.6 and +9.0 ps after the repair, changed 151 cells and 330 nets (its report is
-rel11b3's byte for byte), and took 38 minutes. The final database is rel11b3's byte for byte, and so are the
-final stage's timing, hold, electrical, antenna and skew reports; the GDS differs only in its header's date. Sign-off ended::
+Through global route every report equals the kept build's of rel11 (grt-adj's global route, +15.1 ps of setup),
+as run repro had shown. Detailed route repeated rel11's and drtdiag's violation counts iteration by iteration
+(23,045, 3,999, 3,448, 564, 295, 163, 110, 89, 41, 29, 4, 3, 3, 0) in 129 minutes (126 by the router's own
+count; 131 in drtdiag, 237 in rel11), and its database equals rel11's kept one in every instance (177,233:
+master, place, orientation, status), every net's terminals and every net's routed wire length (71,739 nets). The
+eco stage repeated rel11b3's: it moved ``u_slab0.ce_q`` to ``clknet_leaf_9_core_clk_regs``, read -1.5 ps of
+setup and -1.8 ps of hold on the routed layout and +20.6 and +9.0 ps after the repair, changed 151 cells and 330
+nets (its report is rel11b3's byte for byte), and took 38 minutes. The final database is rel11b3's byte for
+byte, and so are the final stage's timing, hold, electrical, antenna and skew reports; the GDS differs only in
+the dates of its library and structure records (182 of 11,622,673 records, compared record by record). Sign-off
+ended::
 
    SIGNOFF OPEN ntd (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
 
@@ -430,8 +432,11 @@ its broken copy (eight chains of 1,169 or 1,170 flops shift, no unknown output a
 70,028 cells, 45.5% of the core for the scan-inserted netlist, 11 view checks), and the hand-off recorded the
 verdict OPEN. The run took 3 hours 31 minutes.
 
-The sign-off's mutant notes give the figure that binds at a release: 83.3% of the drawn mutants by the design's
-own bench alone (bar 85%), 95.0% of the control mutants.
+The sign-off's mutant notes give the count that binds at a release: 83.3% of the drawn mutants by the design's
+own bench alone (bar 85%), 95.0% of the control mutants. The release bars below read 86.7%: there mutant 18
+(a constant bit inverted in ``u_gather.tile_we_q``'s write logic), which only the access bench catches, was
+set aside by the command's rule (it changes only a RAM's idle pins, unused reads or order of words) and
+redrawn as mutant 31, which the own bench catches (``mutants/mutants.csv`` of both runs).
 
 The pin map was compared with release 1.0's (run pinmap-cmp): every block terminal's pin shapes (name,
 direction, layer, box; 1,318 signal pins and 47 M9 supply straps) and the die area were dumped from rel11c's
