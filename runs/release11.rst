@@ -445,6 +445,13 @@ and compared: equal. The same comparison against a8a5766's floorplan database, w
 fails (1,319 against 1,366 lines), so it tells a difference; on the signal pins alone that comparison is equal
 too.
 
+The same 148 clock nets carry the tree's non-default rule in rel11c's tree database and in its final database
+(the set of nets with a rule, compared by name).
+
+These readings, the pin map, the nets with a rule, the database and GDS comparisons with rel11 and rel11b3,
+and the tap search below, were made by short OpenROAD Python and Python scripts outside the repository. They
+are not committed and are not checks of the project; each is described here so that it can be repeated.
+
 The SRAM clock pins lead the register mean by 131 to 150 ps at FF (clock report), where the tree stage aimed at
 72 ps: its log reads ``register mean arrival at FF 261.1 ps, SRAM tap target 189.1 ps, 2 buffers``. Read on
 rel11c's tree-stage databases (sessions outside the flow): the tap search of ``flow/sram_clock.tcl`` takes only
