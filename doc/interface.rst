@@ -159,19 +159,19 @@ Registers
 
 The registers are reached over APB. Addresses are byte addresses and ``apb_paddr[1:0]`` is ignored. Reserved bits read as 0 and ignore writes. An access to an address that is not listed completes with ``apb_pslverr`` high and read data 0, and changes nothing. Writes to read-only registers are ignored and complete without error.
 
-=========== ============== ====== =========================================================================================================
+=========== ============== ====== ===============================================================================================================================
 Address     Name           Access Contents
-=========== ============== ====== =========================================================================================================
+=========== ============== ====== ===============================================================================================================================
 0x000       ``CTRL``       RW     bit 0 ``ENABLE``, reset 0. Bit 1 ``ABORT``, gather abort while 1, reset 0
 0x004       ``SHIFT``      RW     bits 4:0 layer 1 shift, 12:8 layer 2 shift, 20:16 layer 3 shift, reset 0
 0x008       ``STATUS``     W1C    bit 0 ``ERROR``, set by every counted error. Bit 1 ``CORE_RESET``, set by a core reset
 0x00C       ``WAVES``      RO     completed waves, 32 bits, wrapping
 0x010       ``TEXELS``     RO     results transferred at the result port, 32 bits, wrapping
 0x014       ``ERRORS``     RO     counted errors, 32 bits, wrapping
-0x018       ``TURNAROUND`` RO     bits 15:0, cycles from the last latent beat to the first products of the last wave that started computing
+0x018       ``TURNAROUND`` RO     bits 15:0, cycles from the last latent beat to the first products of the last wave that started computing, saturating at 65,535
 0x01C       ``PARAMS``     RO     bits 3:0 ``ROWS``
 0x100-0x2FC ``LAYOUT``     RW     at ``0x100 + 4 x (16m + d)``, bits 4:0 the select of destination pair ``d`` of material ``m``, reset 0
-=========== ============== ====== =========================================================================================================
+=========== ============== ====== ===============================================================================================================================
 
 A status bit that software clears in the same cycle as the logic sets it stays set. Several errors in one cycle each count, so ``ERRORS`` can advance by up to four in a cycle. A wave counts in ``WAVES`` when its last result has transferred, or when it retires with an empty mask.
 

@@ -381,8 +381,17 @@ def abort_slab():
     return case
 
 
+def held():
+    case = Case("held", 113)
+    case.wave(5, case.random_half())
+    first, second = case.generator.sample(range(TEXELS), 2)
+    case.wave(5, 1 << first, weights=False)
+    case.wave(5, 1 << second, weights=False)
+    return case
+
+
 CASES = (workload, turnaround, masks, errors, stray, backpressure, lanes, reset_pre, reset_post, abort_gather, abort_gap,
-         abort_slab)
+         abort_slab, held)
 
 
 def main(arguments):
