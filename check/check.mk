@@ -19,8 +19,9 @@ SCAN_SHIFT = $(PYTHON) check/scan_shift.py --models $(CHECK_MODELS) --bench chec
   --chains $(SCAN_CHAINS) --threads $(CHECK_THREADS)
 XPROP = $(PYTHON) check/xprop.py --design design.json --bench check/xprop_tb.sv --models check/models/ICGx1_ASAP7_75t_R.v
 
-# release 1.0's RTL, which every output of the current RTL must match in every cycle
-RELEASE_RTL = a8a5766
+# release 1.1's RTL (outputs equal to release 1.0's), which every output of the
+# current RTL must match in every cycle
+RELEASE_RTL = 7057783
 OUTPUTS_EQUAL = $(PYTHON) check/outputs_equal.py --design design.json --release $(RELEASE_RTL) --bench tb/ntd_tb.sv --top ntd_tb \
   --models check/models/ICGx1_ASAP7_75t_R.v --threads $(CHECK_THREADS)
 

@@ -327,3 +327,43 @@ The runs are those of the runs table; Estimate against route and Release run rec
        candidates. The search should follow any buffer of the tree.
      - run rel11c: the tree stage's log (target 189.1 ps at FF, 2 candidate buffers) and its databases read
        outside the flow; run drtdiag (where the tail lies)
+   * - V8
+     - Three branches were never reached by the design's own bench, so branch coverage read 99.18% (361 of
+       364): an entry that moves from the second lane entry to the head with its age already saturated, one
+       that waits at the head with its age saturated (``ntd_lat_in``), and a gather start that finds a second
+       queued wave to pick as the next candidate (``ntd_seq``).
+     - minor
+     - The NTD interface now states that ``TURNAROUND`` saturates at 65,535 (section Registers). The turnaround
+       run holds the single beats of two waves 66,000 cycles in the lane buffers before their commands, one
+       at the heads and one behind them, and checks each wave's result and its saturated ``TURNAROUND``. The
+       third branch is unreachable, by the cycle-by-cycle argument below (an argument, not a formal proof), and
+       its condition was removed from the RTL, every output unchanged at every edge.
+     - ``turnaround`` (it fails on a copy of the RTL whose age wraps at the head, and on one whose age wraps
+       when it moves to the head); lines and branches 100% by the design's own bench; ``make outputs_equal``
+       against release 1.1's RTL
+
+A second queued wave at a gather start
+--------------------------------------
+
+The candidate register of ``ntd_seq`` held a pick for the case that a gather start leaves a second queued wave
+behind. The case cannot arise from any stimulus at the ports. The following is a cycle-by-cycle argument over
+the RTL, not a formal proof.
+
+#. A wave takes a free tile bank when its command transfers. ``cmd_ready`` is high only while one of the two
+   banks is free (NTD interface, section Wave command port). A bank is returned only when an empty wave
+   completes, when an abort drops the waves that hold it, or when layer 1 has read the last texel group of a
+   wave whose gather completed. The queued and gathering waves therefore hold different banks, and at most two
+   waves are queued or gathering at any edge.
+#. A gathering wave keeps its bank until after the edge at which its gather completes, so while one wave
+   gathers, at most one waits.
+#. Let waves A and B both be queued at a start edge e, A accepted at edge a and B at edge b, with a < b < e.
+   At edge b no wave gathers, by the first two steps, since A is queued and B takes the other bank. The abort
+   is low, because B transfers, and the discard window after a reset has closed, because A transferred
+   earlier. The candidate register was loaded at edge b-1 with A, either as the wave accepted at that edge or
+   as the only queued wave. A start at b-1 is ruled out, since its wave would be gathering at b. So the
+   gather starts A at edge b, and A is no longer queued at e.
+
+A start therefore always finds its own wave as the only queued one, and the next candidate is the wave whose
+command transfers at the same edge, if any. The condition was removed from ``ntd_seq``. ``make
+outputs_equal`` then showed all 11 outputs equal to release 1.1's RTL at every edge of every run of the bench,
+which reaches no such start in either RTL and so confirms only that nothing else changed.

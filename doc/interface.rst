@@ -185,7 +185,7 @@ Resets
 
 Both resets are asynchronous at the pins and synchronised inside their domains by two flip-flops, so a reset reaches the logic at the second or third rising edge of its clock after the pin falls, and leaves it at the second or third rising edge after the pin rises. Both clocks must run during a reset.
 
-A core reset alone drops every wave and result in flight. It clears the tile and slab ownership, the layout table, the shifts, the enable, the status error bit and the counters, and sets ``STATUS.CORE_RESET``. ``cmd_ready``, ``lat_ready`` and ``res_valid`` fall in the cycle in which the reset reaches the logic. They stay low while it is there and rise one cycle after it leaves, so they are low at the first three rising edges of ``core_clk`` after ``core_rst_n`` rises and rise after the third or the fourth. A transfer offered in the first cycles of a reset, before it has reached the logic, may be taken, and is then dropped with the rest. In the first cycle in which a ready is high again, a transfer is taken as in normal operation, except that a lane entry is then discarded as described below. Memory contents are not cleared.
+A core reset alone drops every wave and result in flight. It clears the tile and slab ownership, the layout table, the shifts, the enable and abort bits, the status error bit and the counters, and sets ``STATUS.CORE_RESET``. ``cmd_ready``, ``lat_ready`` and ``res_valid`` fall in the cycle in which the reset reaches the logic. They stay low while it is there and rise one cycle after it leaves, so they are low at the first three rising edges of ``core_clk`` after ``core_rst_n`` rises and rise after the third or the fourth. A transfer offered in the first cycles of a reset, before it has reached the logic, may be taken, and is then dropped with the rest. In the first cycle in which a ready is high again, a transfer is taken as in normal operation, except that a lane entry is then discarded as described below. Memory contents are not cleared.
 
 Lane entries that transfer after a core reset and before the edge at which the first command after it transfers are discarded and not counted. An entry that transfers at that edge or later is taken as in normal operation. The discard window lets L1 deliver the beats that it owed from before the reset, and the texture unit sends its first command after a core reset only once L1 has delivered or cancelled every one of them. Since the reset clears ``ENABLE``, software must set it again before the first command is taken. That command takes a weight phase.
 
