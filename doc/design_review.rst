@@ -336,16 +336,30 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - The NTD interface now states that ``TURNAROUND`` saturates at 65,535 (section Registers). The turnaround
        run holds the single beats of two waves 66,000 cycles in the lane buffers before their commands, one
        at the heads and one behind them, and checks each wave's result and its saturated ``TURNAROUND``. The
-       third branch is unreachable, by the cycle-by-cycle argument below (an argument, not a formal proof), and
-       its condition was removed from the RTL, every output unchanged at every edge.
+       third branch is unreachable, by the cycle-by-cycle argument below (an argument, not a formal proof).
+       Its condition stays in the RTL: removing it changed the layout, and run seq-trial then put 6,456 hold
+       buffers into the tree stage, since the SRAM clock tap search of item V7 found only the root buffer.
+       The flow is not changed in this release, so the branch stays uncovered and listed as open.
      - ``turnaround`` (it fails on a copy of the RTL whose age wraps at the head, and on one whose age wraps
-       when it moves to the head); lines and branches 100% by the design's own bench; ``make outputs_equal``
-       against release 1.1's RTL
+       when it moves to the head); branches 363 of 364 (99.73%) and lines 100% by the design's own bench;
+       run seq-trial (the removal, stopped after the tree stage)
+   * - V9
+     - At a release the command counts the design's own bench alone, which leaves four drawn mutants and one
+       control mutant alive: ``u_act0.we_q`` stuck at 1, ``u_gather.tile1_we`` stuck at 1 at the tile bank's
+       ``we_in``, ``~req`` stuck at 1 in ``u_apb.start``, the reset value of ``u_seq.abort_seen_q`` inverted,
+       and ``~request_slab_q`` stuck at 1 in ``u_seq.slab0_ce``.
+     - minor
+     - None of them can be shown at a port or in a register under the NTD interface, for the reasons given in
+       the release notes (release 1.1.1, section Mutants that the bench cannot catch). No test was added for
+       them. The design and the draw stay as they are.
+     - a scratch copy of the bench outside the repository, on release 1.1's mutated RTL, hashed every output
+       at every ``core_clk`` and ``apb_clk`` edge of all twelve runs: equal with and without each of the five
+       (not a project check); the access bench catches the three that touch SRAM pins
 
 A second queued wave at a gather start
 --------------------------------------
 
-The candidate register of ``ntd_seq`` held a pick for the case that a gather start leaves a second queued wave
+The candidate register of ``ntd_seq`` holds a pick for the case that a gather start leaves a second queued wave
 behind. The case cannot arise from any stimulus at the ports. The following is a cycle-by-cycle argument over
 the RTL, not a formal proof.
 
@@ -364,6 +378,7 @@ the RTL, not a formal proof.
    gather starts A at edge b, and A is no longer queued at e.
 
 A start therefore always finds its own wave as the only queued one, and the next candidate is the wave whose
-command transfers at the same edge, if any. The condition was removed from ``ntd_seq``. ``make
-outputs_equal`` then showed all 11 outputs equal to release 1.1's RTL at every edge of every run of the bench,
-which reaches no such start in either RTL and so confirms only that nothing else changed.
+command transfers at the same edge, if any. With the condition removed from ``ntd_seq``, ``make outputs_equal``
+showed all 11 outputs equal to release 1.1's RTL at every edge of every run of the bench, which reaches no such
+start in either RTL and so confirms only that nothing else changed. The removal is held back until the SRAM
+clock taps no longer depend on the tree's shape (item V7).

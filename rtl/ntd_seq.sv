@@ -208,6 +208,7 @@ module ntd_seq #(
   logic [2:0]  queued_kept;
   logic [2:0]  waiting_kept;
   logic [2:0]  candidate_kept;
+  logic [2:0]  candidate_second;
   logic [2:0]  next_kept;
   logic [2:0]  candidate_pick_q;
   logic [2:0]  next_pick_q;
@@ -354,16 +355,14 @@ module ntd_seq #(
   // out of the lane pop and pass start paths. The picks are made from the
   // states before this edge's gather start and acceptance, which only decide
   // between prepared choices. A started wave stays among the waiting ones and
-  // leaves the queued ones, and an accepted wave is the youngest. A start
-  // never leaves a second queued wave behind, because the two tile banks allow
-  // one gathering and one waiting wave, and a wave that waits while nothing
-  // gathers starts in the cycle after its command.
+  // leaves the queued ones, and an accepted wave is the youngest.
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       queued_kept[i] = (state_kept[i] == QUEUED);
       waiting_kept[i] = (state_kept[i] == QUEUED) | (state_kept[i] == GATHER) | (state_kept[i] == READY);
     end
     candidate_kept = oldest_of(queued_kept, older_q);
+    candidate_second = oldest_of(queued_kept & ~(3'd1 << candidate_kept[1:0]), older_q);
     next_kept = oldest_of(waiting_kept, older_q);
   end
 
@@ -373,7 +372,7 @@ module ntd_seq #(
       next_pick_q <= '0;
     end else begin
       if (start)
-        candidate_pick_q <= {accept, free_slot};
+        candidate_pick_q <= candidate_second[2] ? candidate_second : {accept, free_slot};
       else
         candidate_pick_q <= candidate_kept[2] ? candidate_kept : {accept, free_slot};
       next_pick_q <= next_kept[2] ? next_kept : {accept, free_slot};
