@@ -656,6 +656,30 @@ the worst hold slack, DRC the router's violations at the end of detailed routing
      - not run
      - not run
      - every pin shape of 1,365 and the die equal to release 1.1's
+   * - seq-trial
+     - 12-22 06:37
+     - working tree of 85a08a6 with the removal of d88a0a8
+     - 3
+     - global route, stopped
+     - -62.5 (tree stage)
+     - not read
+     - +9.6 ps (FF, tree stage)
+     - not run
+     - not run
+     - the SRAM tap search found only the root buffer: hold -119.9 ps at 3,811 endpoints before repair,
+       6,456 hold buffers at the tree; 71,304 cells after the tree; the removal was taken back (ee7c26b)
+   * - bench-111
+     - 12-22 07:01
+     - ee7c26b
+     - 3
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - all pass; lines 862 of 862, branches 363 of 364; mutants 28 of 30 and 20 of 20 with the access bench,
+       the own bench alone 83.3% and 95%
 
 Records
 -------
@@ -693,4 +717,6 @@ pinmap-cmp          its release bars, the pin map compared with release 1.0's; `
                     ``signoff.csv`` (release 1.1's record; release 1.0's is ``signoff_release10.csv``);
                     ``layout.png`` (``make picture`` in rel11c; release 1.0's is ``layout_release10.png``);
                     ``release11_reports.txt``, excerpts of its reports
+seq-trial,          ``release111.rst``: the bench of release 1.1.1, the removal of the unreachable branch and
+bench-111           its trial
 =================== ==========================================================================================
