@@ -7,10 +7,12 @@ builds what the chip reads: the GDS, the LEF abstract, Liberty at SS, TT and FF,
 SPEF and the SDC of the modes ``func`` and ``shift``. The ports, registers and transfer rules are specified in
 NTD interface, and the design in NTD specification.
 
-The block's current release is 1.1, commit 7057783 (NTD releases, section Release 1.1): its sign-off ended
-SIGNOFF OPEN, every check passed but one goal of the project's own, branch coverage, which stays open. Release
-1.0, commit a8a5766, is signed off with SIGNOFF PASS (section Release 1.0 there). Both have the same ports, pin
-map, outline, macros, clocks, modes and locked limits. Each measured figure below names the run that produced
+The block's current release is 1.1.1, commit ee7c26b (NTD releases, section Release 1.1.1). It is release
+1.1's layout and RTL with a bench that reaches every reachable branch, and its run rel111 built the same final
+database as release 1.1's run rel11c, so the figures of rel11c below hold for it. Release 1.1, commit 7057783,
+ended SIGNOFF OPEN on one goal of the project's own, branch coverage. Release 1.0, commit a8a5766, is signed
+off with SIGNOFF PASS (section Release 1.0 there). All three have the same ports, pin map, outline, macros,
+clocks, modes and locked limits. Each measured figure below names the run that produced
 it and stands in a table of its section: run rel11c is release 1.1's (Release 1.1 run, section Run rel11c) and
 run release is release 1.0's (Release run). Section Release 1.1 against release 1.0 lists the figures that
 changed. The runs are listed in Runs.
@@ -252,7 +254,8 @@ named ``clkbuf*`` alone, and in release 1.1 the tree builder put five delay buff
 ``delaybuf_33``) at the root of the register tree, so none of the register tree's buffers qualified, and the
 two candidates were the top buffers of the other branch (``clkbuf_0_core_clk`` and ``clkbuf_1_1_0_core_clk``),
 both early. It is an open item (section Known limits and open items); its fix changes every stage from the
-tree on. ``apb_clk`` has a small tree in the south-east.
+tree on. How fragile the search is showed when a netlist 9 cells smaller gave a tree with one candidate, the
+root buffer, and 6,456 hold buffers at the tree stage (Release 1.1.1 run, section Run seq-trial). ``apb_clk`` has a small tree in the south-east.
 
 .. list-table::
    :header-rows: 1

@@ -78,3 +78,12 @@ staging through two delay buffers, its clock gate and three gated-tree levels (r
 database outside the flow). 6,456 hold buffers at the tree alone exceed the project's goal of 2,096, and the
 cause is design review item V7, the tap search, which this release does not change. The RTL went back to
 release 1.1's, and the branch stays open.
+
+Run rel111
+----------
+
+``make signoff`` in a clean clone of ee7c26b, ``build/`` empty, eight threads, 07:00:54 to 10:30:52, exit 0.
+Global route equal to rel11c's (+15.1 ps); detailed route 07:25 to 09:30 with rel11c's fourteen violation counts
+(17,047 to 0); the eco stage's report equal to rel11c's. Sign-off: SIGNOFF PASS, 29 passed. Final database equal
+to rel11c's by content (177,336 instances, 71,849 nets, pin shapes; a script outside the repository), GDS equal
+but for 182 date records. The release bars were not run.

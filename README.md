@@ -8,7 +8,18 @@ the result port. Tile, activation and weight buffers are ping-ponged in six SRAM
 gather and weights are hidden behind the current wave's compute. The block also carries the load/store unit's
 272-bit shared-memory return bus from its west edge to its east edge through two register ranks.
 
-![Routed block of run rel11c (release 1.1), cell density in 2 um squares without fill, macros in blue, halos in pink, pins in red](runs/layout.png)
+![Routed block of run rel111 (release 1.1.1, the layout of rel11c), cell density in 2 um squares without fill, macros in blue, halos in pink, pins in red](runs/layout.png)
+
+**Release 1.1.1 is made, at commit ee7c26b** (tag `ntd-1.1.1`). Run rel111, a `make signoff` at eight
+threads in a clean clone of that commit with `build/` linked to an empty folder, ended
+
+    SIGNOFF PASS ntd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with an empty pending list and every goal met. Its RTL, flow and layout are release 1.1's (the GDS differs from
+rel11c's only in date records); the bench now reaches 363 of 364 branches (99.73%) and every line. The last
+branch is unreachable (design review V8). The release bars were not run on rel111's build (time ran out);
+section Release 1.1.1 of `doc/release.rst` and `runs/release111.rst` give the details. Build it with
+`git checkout ee7c26b`; the table below is release 1.1's run rel11c, whose layout rel111 repeated.
 
 **Release 1.1 is made, at commit 7057783** (tag `ntd-1.1`). Run rel11c, a `make signoff` at eight threads in a
 clean clone of that commit with `build/` linked to an empty folder under /var/cache, ended
@@ -204,8 +215,8 @@ views with the sign-off report and the bench's figures), `make clock_report`, `m
 four-state simulation, SLVT share, utilization and the views' read-back, each with a twin that must fail on a
 broken copy), `make bumps`, `make picture`, `make bench`. `ECO=0` on any of these takes the routed database to
 final without the eco stage, as run `closure` had to. `make correlation` compares the global route's estimate
-with the extracted final layout, endpoint by endpoint. `make outputs_equal` simulates release 1.0's RTL (commit
-a8a5766) beside the current RTL under the bench's twelve runs and compares every output at every edge of both
+with the extracted final layout, endpoint by endpoint. `make outputs_equal` simulates release 1.1's RTL (commit
+7057783, whose outputs equal release 1.0's) beside the current RTL under the bench's twelve runs and compares every output at every edge of both
 clocks, resets included, and `make outputs_equal_fails` shows it failing on a copy with one `res_data` bit
 inverted while `res_valid` is low. Stages rerun only when the content of their inputs changes. `build/` holds
 every result and is never committed.
