@@ -4,7 +4,7 @@ NTD releases
 A release is a commit from which a clean-checkout ``make signoff``, with ``build/`` linked to an empty folder
 and eight threads, ends SIGNOFF PASS, or SIGNOFF OPEN with every open item in the pending list and in its
 section below. Release 1.1.1 (commit ee7c26b, tag ``ntd-1.1.1``) is the current one; release 1.1 (7057783, tag ``ntd-1.1``) and release 1.0 (a8a5766, tag
-``ntd-1.0``) is kept. To build one, check out its commit, link ``build/`` and run ``make signoff``::
+``ntd-1.0``) are kept. To build one, check out its commit, link ``build/`` and run ``make signoff``::
 
    git checkout ee7c26b        # release 1.1.1 (tag ntd-1.1.1); 7057783 for 1.1, a8a5766 for 1.0
    ln -s /var/cache/ntd-build build

@@ -680,6 +680,18 @@ the worst hold slack, DRC the router's violations at the end of detailed routing
      - not run
      - all pass; lines 862 of 862, branches 363 of 364; mutants 28 of 30 and 20 of 20 with the access bench,
        the own bench alone 83.3% and 95%
+   * - rel111
+     - 12-22 07:00
+     - clean clone of ee7c26b, ``build/`` empty (release 1.1.1)
+     - 3
+     - sign-off: SIGNOFF PASS, 29 passed; release bars not run
+     - +18.2 (sign-off, SS)
+     - 0
+     - +7.0 ps (FF)
+     - 0
+     - 0
+     - release 1.1.1: layout equal to rel11c's by content, GDS but for 182 date records; branches 363 of 364;
+       3 h 30 min
 
 Records
 -------
@@ -717,6 +729,6 @@ pinmap-cmp          its release bars, the pin map compared with release 1.0's; `
                     ``signoff.csv`` (release 1.1's record; release 1.0's is ``signoff_release10.csv``);
                     ``layout.png`` (``make picture`` in rel11c; release 1.0's is ``layout_release10.png``);
                     ``release11_reports.txt``, excerpts of its reports
-seq-trial,          ``release111.rst``: the bench of release 1.1.1, the removal of the unreachable branch and
-bench-111           its trial
+seq-trial to        ``release111.rst``: the bench of release 1.1.1, the removal of the unreachable branch and
+rel111              its trial, the run of record (its picture and report excerpts are rel11c's, which it repeats)
 =================== ==========================================================================================

@@ -126,6 +126,15 @@ the tree's rule kept through the ECO route (148 clock nets carry it in the final
 release 1.0's, pin by pin (section Run rel11c of `runs/release11.rst`); the release named by a commit from which
 a clean-checkout `make signoff` gives its verdict.
 
+Open, release 1.1.1 (run rel111 at ee7c26b):
+
+- The release bars (`signoff run --release`) were not run on rel111's build. They are expected to fail on the
+  mutant goals as in 1.1 (the own bench alone catches 26 of 30 and 19 of 20); the five survivors' reasons are in
+  `doc/release.rst`, section Release 1.1.1.
+- Branch `ntd_seq.sv:375` is unreachable (design review V8) and stays in the RTL and the count (363 of 364,
+  goal 99.2 met); removing it changed the layout and, through V7, gave 6,456 hold buffers (run seq-trial).
+- The items below for release 1.1, except branch coverage, which 1.1.1 closes.
+
 Open, release 1.1:
 
 - Branch coverage reads 99.18% (361 of 364) against the goal of 99.2%, release 1.0's 99.21% (379 of 382): the
