@@ -509,10 +509,13 @@ In the mode ``shift``, ``scan_en`` is held at 1 and both clocks run at 10 ns (10
 at 0. The mode ``scan_enable`` leaves it free with both clocks at 10 ns and its input delay of 440 ps against
 ``core_clk`` (section Port budgets), so that its rise and fall are timed for setup and hold at the ``SE`` pins of
 the 9,291 ``core_clk`` scan flip-flops and the 63 clock gates, at SS and FF. The 65 ``apb_clk`` flip-flops of
-chain 7 take ``scan_en`` across the clock boundary. There the crossing bound of 889 ps counts from the mean
-``core_clk`` register arrival, about 450 ps at SS, and adds the 440 ps, which no tree can meet. Their ``SE``
-pins are therefore held low in that mode, and the driver of ``scan_en`` must keep it from changing within the
-setup and hold window of an ``apb_clk`` edge. The flow leaves ``scan_en`` free with eleven ``core_clk`` cycles
+chain 7 take ``scan_en`` too. In that mode ``scan_en`` also counts from ``apb_clk``, with the same 440 ps against
+the mean ``apb_clk`` arrival, so that its change is timed for setup and hold at those flip-flops on ``apb_clk`` at
+10 ns. The tester's ``scan_en`` must therefore meet the 440 ps budget against both clocks' edges. The
+``core_clk`` reference into the ``apb_clk`` flip-flops and the ``apb_clk`` reference into the ``core_clk`` ones
+are false paths, since each is the change that the other reference already times on the capturing clock; as a
+crossing, the first would take the bound of 889 ps from the mean ``core_clk`` arrival on top of the budget,
+which no tree can meet. The flow leaves ``scan_en`` free with eleven ``core_clk`` cycles
 for its setup, so that its hold is repaired. ``scan_out`` is constrained in ``func`` as well, because it
 follows the last flip-flop of its chain in both modes.
 
@@ -796,7 +799,6 @@ own, branch coverage, stays open. The figures that leave little room, and the op
      - release, mut-own
 
 The timing views are written from the database that was signed off.
-The mode ``scan_enable`` times the change of ``scan_en`` at every ``core_clk`` scan flip-flop and clock gate, but
-not at chain 7's ``apb_clk`` flip-flops, and it has been judged on placed and globally routed layouts only
-(section Test). The power and the IR drop are estimates on
+The mode ``scan_enable`` times the change of ``scan_en`` at every scan flip-flop and clock gate, chain 7's
+``apb_clk`` flip-flops on ``apb_clk`` (section Test). The power and the IR drop are estimates on
 the abstract SRAM models (section Power).

@@ -671,9 +671,13 @@ because it is a live output in both.
 The modes ``func`` and ``shift`` hold ``scan_en`` by case analysis at 0 and 1. The mode ``scan_enable``
 leaves it free with both clocks at 10 ns and the south edge's budget of 440 ps, so that its change between
 shift and capture is timed for setup and hold at every ``core_clk`` scan flip-flop and clock gate. Chain 7's
-``apb_clk`` flip-flops take ``scan_en`` across the clock boundary, where the crossing bound of 889 ps would
-count from the mean ``core_clk`` arrival and add the budget, which leaves no time for any buffer, so their
-``SE`` pins are held low in that mode. The flow's constraints leave ``scan_en`` free as well, with eleven
+65 ``apb_clk`` flip-flops take ``scan_en`` too. As a crossing from ``core_clk`` its change would take the bound
+of one functional core period from the mean ``core_clk`` arrival, on top of the budget, which leaves no time for
+any buffer. In that mode ``scan_en`` therefore counts from ``apb_clk`` as well, with the same 440 ps budget
+against the mean ``apb_clk`` arrival, and its change is timed for setup and hold at those flip-flops on
+``apb_clk`` at 10 ns. The ``core_clk`` reference into the ``apb_clk`` flip-flops, and the ``apb_clk`` reference
+into the ``core_clk`` ones, are false paths: each is the same change that the other reference times on the
+capturing clock. The flow's constraints leave ``scan_en`` free as well, with eleven
 ``core_clk`` cycles for its setup, so that its hold gets repaired. Placement gives ``scan_en`` a tree of
 buffers from its port buffer, in which every load sits below the same number of buffers.
 

@@ -22,15 +22,21 @@ set_input_delay {*}$apb_arrival -min 0 $apb_scan_inputs
 set_output_delay {*}$core_arrival -max $scan_output_delay $scan_outputs
 set_output_delay {*}$core_arrival -min 0 $scan_outputs
 
-# Chain 7's apb_clk flops take scan_en across the clock boundary, where the
-# crossing bound of 889 ps counts from the mean core_clk register arrival
-# (about 450 ps at SS) and adds the budget of 440 ps, which leaves nothing for
-# the tree. Their SE pins are held low in the mode scan_enable, so its change
-# is timed at the core_clk flops and clock gates. Before the scan swap these
-# flops have no SE pin.
-set apb_scan_enables [get_pins -quiet -of_objects [all_registers -clock apb_clk] -filter "name == SE"]
-if {$ntd_mode eq "scan_enable" && [llength $apb_scan_enables] > 0} {
-  set_case_analysis 0 $apb_scan_enables
+# Chain 7's 65 apb_clk flops take scan_en too. In the mode scan_enable both
+# clocks run at the tester's 10 ns and scan_en changes between shift and
+# capture, so it counts from apb_clk as well, with the same budget, and its
+# change is timed into those flops for setup and hold on apb_clk like into
+# the core_clk flops on core_clk.
+if {$ntd_mode eq "scan_enable"} {
+  set_input_delay {*}$apb_arrival -max $scan_input_delay -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb_arrival -min 0 -add_delay [get_ports scan_en]
+  # The core_clk-referenced change of scan_en into the apb_clk flops is the
+  # same change that the apb_clk reference above times on their own clock;
+  # as a crossing it would take the bound of one functional core period.
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+  # Likewise the apb_clk reference into the core_clk flops and clock gates,
+  # which the core_clk reference times.
+  set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }
 
 # scan_en changes only in scan test, where every clock runs at 10 ns and the
@@ -40,6 +46,7 @@ if {$ntd_mode eq "scan_enable" && [llength $apb_scan_enables] > 0} {
 if {$ntd_mode eq "flow"} {
   set_multicycle_path -setup 11 -from [get_ports scan_en] -to [get_clocks core_clk]
   set_multicycle_path -hold 10 -from [get_ports scan_en] -to [get_clocks core_clk]
-  # the crossing into chain 7's apb_clk flops, which sign-off holds (above)
+  # the crossing into chain 7's apb_clk flops, which the mode scan_enable
+  # times on apb_clk (above)
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
 }
