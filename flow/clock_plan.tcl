@@ -16,6 +16,33 @@ set plan_passes 4
 set plan_moves 8
 set plan_joins 2
 
+# Port branches. A branch whose registers mostly take a data input port
+# through buffers only is aimed plan_port_lead ahead of the target, within
+# plan_port_tolerance. Their hold from the port counts from the budget's
+# reference register, the one nearest the mean, with the early derate on
+# its clock and the late one on theirs: on the tree stage of run int2 the
+# 1,024 registers of the eight u_lat_in entry gates sat 11 ps after the mean
+# at FF, and their 1,176 port endpoints took 1,541 of the stage's 2,199 hold
+# buffers (runs/hold12.rst). The lead stays well inside the 44.45 ps that
+# sign-off allows between port registers and the mean at every corner.
+set plan_port_lead 25.0
+set plan_port_tolerance 10.0
+set plan_port_registers [tree_port_registers $block]
+proc plan_port_head {head} {
+  set sinks [tree_sinks [tree_output_net $head]]
+  if {![llength $sinks]} {
+    return 0
+  }
+  set taking 0
+  foreach sink $sinks {
+    if {[dict exists $::plan_port_registers [[$sink getInst] getName]]} {
+      incr taking
+    }
+  }
+  return [expr {2 * $taking >= [llength $sinks]}]
+}
+set plan_port_heads {}
+
 # the builder's delay buffers
 set removed 0
 foreach inst [$block getInsts] {
@@ -117,6 +144,14 @@ for {set pass 1} {1} {incr pass} {
   lassign [tree_trunk $block] trunk terminals
   set heads [tree_heads $block]
   set taps [tree_taps $trunk]
+  if {$pass == 1} {
+    foreach head $heads {
+      if {[plan_port_head $head]} {
+        dict set plan_port_heads [$head getName] 1
+      }
+    }
+    puts "clock_plan: [dict size $plan_port_registers] registers take data input ports, [dict size $plan_port_heads] branch heads aimed $plan_port_lead ps ahead"
+  }
   set branches {}
   set floor 0.0
   foreach head $heads {
@@ -143,8 +178,15 @@ for {set pass 1} {1} {incr pass} {
       }
       set earliest [expr {min($earliest, $arrival + $wire_delay * $distance + $own)}]
     }
-    dict set branches [$head getName] [list $head $mean $own $count $earliest $excluded]
-    set floor [expr {max($floor, min($earliest, $mean))}]
+    set offset 0.0
+    set tolerance $plan_tolerance
+    if {[dict exists $plan_port_heads [$head getName]]} {
+      set offset $plan_port_lead
+      set tolerance $plan_port_tolerance
+    } else {
+      set floor [expr {max($floor, min($earliest, $mean))}]
+    }
+    dict set branches [$head getName] [list $head $mean $own $count $earliest $excluded $offset $tolerance]
   }
   if {$pass == 1} {
     set target $floor
@@ -153,11 +195,11 @@ for {set pass 1} {1} {incr pass} {
   set high 0.0
   set errors {}
   dict for {name branch} $branches {
-    lassign $branch head mean own count earliest excluded
+    lassign $branch head mean own count earliest excluded offset tolerance
     set low [expr {min($low, $mean)}]
     set high [expr {max($high, $mean)}]
-    if {abs($mean - $target) > $plan_tolerance} {
-      lappend errors [list $name [expr {abs($mean - $target)}]]
+    if {abs($mean - $target + $offset) > $tolerance} {
+      lappend errors [list $name [expr {abs($mean - $target + $offset)}]]
     }
   }
   set range [expr {$high - $low}]
@@ -188,11 +230,11 @@ for {set pass 1} {1} {incr pass} {
     if {$moved >= $plan_moves} {
       break
     }
-    lassign [dict get $branches [lindex $entry 0]] head mean own count earliest excluded
+    lassign [dict get $branches [lindex $entry 0]] head mean own count earliest excluded offset tolerance
     lassign [tree_location $head] hx hy
     set input [tree_clock_input $head]
     set best ""
-    set best_error [expr {abs($mean - $target)}]
+    set best_error [expr {abs($mean - $target + $offset)}]
     foreach tap $taps {
       lassign $tap net arrival tx ty
       if {$net in $excluded || $net eq [$input getNet]} {
@@ -205,7 +247,7 @@ for {set pass 1} {1} {incr pass} {
       if {$distance > $plan_reach} {
         continue
       }
-      set error [expr {abs($arrival + $wire_delay * $distance + $own - $target)}]
+      set error [expr {abs($arrival + $wire_delay * $distance + $own - $target + $offset)}]
       if {$error < 0.5 * $best_error} {
         set best_error $error
         set best $net
@@ -222,6 +264,142 @@ for {set pass 1} {1} {incr pass} {
   if {$moved == 0} {
     break
   }
+}
+
+# Clock-gate enables. A gate's enable settles before the gate's own clock,
+# which leads the gate's registers by the gate's own latency, 80 to 180 ps at
+# SS. In run int2 the balancing of this plan left u_gather.u_wave_gate's 68
+# registers 25 ps before the registers' mean, inside the tolerance, and its
+# enable from cfg_abort (launched late, behind u_regs.u_config_gate) read
+# -25.6 ps after the tree stage's setup repair and +6.5 ps at global route,
+# the worst path of the block. Before repair the slacks say little (the
+# same enable read -250.8 ps when the plan ran), so the tree stage calls
+# this after its setup repair: a gate whose enable slack is under the bound
+# moves to a later trunk tap by what it lacks, as far as the paths from its
+# registers to the rest of the block keep the bound, and no further than the
+# plan's tolerance past the registers' mean. A move that does not raise the
+# enable's slack by 3 ps, or that takes the room under the bound, is taken
+# back.
+set plan_enable_bound 30.0
+proc plan_worst {paths} {
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# worst setup slack of the paths from a branch's registers that end outside
+# the branch, whose clock moves with them
+proc plan_room {head sinks} {
+  set members [dict create [$head getName] 1]
+  set pins {}
+  foreach sink $sinks {
+    set name [[$sink getInst] getName]
+    dict set members $name 1
+    lappend pins [get_pins "$name/[[$sink getMTerm] getName]"]
+  }
+  set room ""
+  foreach path [find_timing_paths -path_delay max -from $pins -group_path_count 400 -endpoint_path_count 1 -sort_by_slack] {
+    set room [get_property $path slack]
+    set end [get_property $path endpoint]
+    if {![dict exists $members [get_full_name [$end instance]]]} {
+      break
+    }
+  }
+  if {$room eq ""} {
+    set room 1e9
+  }
+  return $room
+}
+
+proc plan_gate_enables {} {
+  global plan_enable_bound plan_tolerance plan_reach wire_delay plan_port_heads plan_port_lead plan_port_tolerance
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival core_clk slow]
+  lassign [tree_trunk $block] trunk terminals
+  set taps [tree_taps $trunk]
+  set moves {}
+  foreach head [tree_heads $block] {
+    if {![tree_is_gate $head]} {
+      continue
+    }
+    set name [$head getName]
+    set slack [plan_worst [find_timing_paths -path_delay max -to [get_pins $name/ENA] -group_path_count 1]]
+    if {$slack eq "" || $slack >= $plan_enable_bound} {
+      continue
+    }
+    lassign [tree_branch $head slow] input_arrival branch_mean count
+    set own [expr {$branch_mean - $input_arrival}]
+    set sinks [tree_sinks [tree_output_net $head]]
+    set room [plan_room $head $sinks]
+    set limit [expr {$mean + $plan_tolerance}]
+    if {[dict exists $plan_port_heads $name]} {
+      set limit [expr {$mean - $plan_port_lead + $plan_port_tolerance}]
+    }
+    set shift [expr {min($plan_enable_bound - $slack, $room - $plan_enable_bound, $limit - $branch_mean)}]
+    puts [format "clock_plan: gate %s enable %.1f ps, registers at %.1f ps (mean %.1f), room %.1f ps, shift %.1f ps" \
+      $name $slack $branch_mean $mean $room $shift]
+    if {$shift < 3.0} {
+      continue
+    }
+    set input [tree_clock_input $head]
+    lassign [tree_location $head] hx hy
+    set best ""
+    set best_error 1e9
+    foreach tap $taps {
+      lassign $tap net arrival tx ty
+      if {$net eq [$input getNet]} {
+        continue
+      }
+      set distance [expr {abs($tx - $hx) + abs($ty - $hy)}]
+      if {$distance > $plan_reach} {
+        continue
+      }
+      set predicted [expr {$arrival + $wire_delay * $distance + $own - $branch_mean}]
+      if {$predicted < 3.0 || $predicted > $shift + 5.0} {
+        continue
+      }
+      set error [expr {abs($predicted - $shift)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      puts "clock_plan: gate $name has no later tap within reach"
+      continue
+    }
+    lappend moves [list $head $input [$input getNet] $slack $branch_mean $room]
+    $input disconnect
+    $input connect $best
+  }
+  if {![llength $moves]} {
+    puts "clock_plan: no clock gate moved for its enable"
+    return
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set kept 0
+  foreach move $moves {
+    lassign $move head input old_net old_slack old_mean old_room
+    set name [$head getName]
+    set slack [plan_worst [find_timing_paths -path_delay max -to [get_pins $name/ENA] -group_path_count 1]]
+    lassign [tree_branch $head slow] input_arrival branch_mean count
+    set room [plan_room $head [tree_sinks [tree_output_net $head]]]
+    if {$slack < $old_slack + 3.0 || $room < min($old_room, $plan_enable_bound)} {
+      $input disconnect
+      $input connect $old_net
+      puts [format "clock_plan: gate %s move taken back: enable %.1f ps, room %.1f ps" $name $slack $room]
+      continue
+    }
+    incr kept
+    puts [format "clock_plan: gate %s on %s: enable %.1f to %.1f ps, registers %.1f to %.1f ps, room %.1f to %.1f ps" \
+      $name [[$input getNet] getName] $old_slack $slack $old_mean $branch_mean $old_room $room]
+  }
+  estimate_parasitics -placement
+  puts "clock_plan: $kept of [llength $moves] clock gates moved for their enables"
 }
 
 # buffers left without loads

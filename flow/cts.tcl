@@ -79,13 +79,22 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
-# Hold repair may use the delay cells, which the platform bars with the
-# other fractional-drive cells. The margin is set from run closure's own
+# clock gates whose enables the repair left short (flow/clock_plan.tcl)
+plan_gate_enables
+
+# Hold repair may use the RVT delay cells (flow/repair_limits.tcl), which
+# the platform bars with the other fractional-drive cells; from release 1.1
+# until 1.2 this stage barred them by a slip, and took BUFx2 cells. The
+# margin is set from run closure's own
 # error between estimate and extraction: of the 3,439 FF endpoints that the
 # tree's estimate put within 10 ps, the routed layout read 10.7 ps worse at
 # the 99.9th percentile (11.7 ps at worst), and the global-route estimate
 # 6.5 ps worse at the 99.9th. The same margin as at global route leaves that
 # stage to mend only what the route's estimate moves.
+# The database before hold repair is kept for the hold classes
+# (flow/hold_classes.tcl).
+write_db $::env(REPORTS)/pre_hold.odb
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 # Hold buffers land on nets that the electrical repair has already sized, so

@@ -7,7 +7,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFHx4* SDFL* DFFL* ICG*}
 source [file dirname [info script]]/repair_limits.tcl
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use [get_lib_cells $hold_delay_cells]
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
 

@@ -18,7 +18,7 @@ source [file dirname [info script]]/repair_limits.tcl
 estimate_parasitics -placement
 read_sdc $::env(SDC)
 source [file dirname [info script]]/repair_limits.tcl
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use [get_lib_cells $hold_delay_cells]
 set reports $::env(REPORTS)
 
 # routing layers

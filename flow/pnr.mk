@@ -210,6 +210,22 @@ clock_report_cts: $(CTS_DIR)/ntd.odb
 	$(call run,SOURCE=$(CTS_DIR)/ntd.odb SPEF= REPORTS=$(CTS_DIR)/report $(OPENROAD_TCL) flow/clock_report.tcl,$(CTS_DIR)/report/clock_report.log)
 	@grep "^goal" $(CTS_DIR)/report/clock.rpt
 
+# hold endpoints of the tree stage by class before its hold repair, and the
+# hold cells that the repair took for each class (flow/hold_classes.tcl)
+.PHONY: hold_classes sram_paths
+hold_classes: $(CTS_DIR)/ntd.odb
+	@mkdir -p $(CTS_DIR)/report
+	$(call run,PHASE=classes PRE=$(CTS_DIR)/pre_hold.odb POST=$(CTS_DIR)/cts.odb REPORTS=$(CTS_DIR)/report $(OPENROAD_TCL) flow/hold_classes.tcl,$(CTS_DIR)/report/hold_classes_1.log)
+	$(call run,PHASE=cells PRE=$(CTS_DIR)/pre_hold.odb POST=$(CTS_DIR)/cts.odb REPORTS=$(CTS_DIR)/report $(OPENROAD_TCL) flow/hold_classes.tcl,$(CTS_DIR)/report/hold_classes_2.log)
+	@cat $(CTS_DIR)/report/hold_classes.rpt
+
+# SRAM paths and the clock lead that they allow, on the final layout with
+# its extracted parasitics (flow/sram_paths.tcl)
+sram_paths: $(FINAL_DIR)/ntd.odb
+	@mkdir -p $(FINAL_DIR)/reports
+	$(call run,SOURCE=$(FINAL_DIR)/ntd.odb SPEF=$(FINAL_DIR)/ntd.spef REPORTS=$(FINAL_DIR)/reports $(OPENROAD_TCL) flow/sram_paths.tcl,$(FINAL_DIR)/sram_paths.log)
+	@cat $(FINAL_DIR)/reports/sram_paths.rpt
+
 # The report must fail on a tree stage database whose first SRAM clock
 # buffer is fed from the clock port.
 clock_report_fails: $(CTS_DIR)/ntd.odb

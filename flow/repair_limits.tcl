@@ -9,3 +9,14 @@
 # cap of 40 loads splits that class with room, at 532 nets of the closing
 # layout.
 set_max_fanout 40 [current_design]
+
+# Delay cells for hold repair. The platform bars them with the other
+# fractional-drive cells (*xp*). The repair takes one cell type for a whole
+# run, the one with the most hold delay per area among the buffers of the
+# least leaky threshold voltage, so only the RVT delay cells can serve: with
+# the LVT ones freed, as the stages did until release 1.2, it took
+# BUFx2_ASAP7_75t_R at about 7 ps a cell at FF. On the tree stage's database
+# before hold repair of run fix12b, freeing the RVT ones took the repair from
+# 2,158 BUFx2_ASAP7_75t_R cells to 1,091 HB4xp67_ASAP7_75t_R
+# (runs/hold12.rst). The stages that repair hold free them.
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}

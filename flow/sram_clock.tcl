@@ -91,9 +91,23 @@ proc sram_hook {block clock_pin tap_net master_name stages} {
 }
 
 # The model's error, read off each try, corrects the ranking of the rest.
+# A lead inside the window by at least sram_inside is kept at once; else the
+# try nearest the window's middle.
 set correction 0.0
-foreach sram $srams {
-  lassign $sram clock_pin old_net
+set sram_inside 2.0
+proc sram_miss {measured} {
+  lassign $::sram_window low high
+  set middle [expr {($low + $high) / 2.0}]
+  if {$measured < $low} {
+    return [list [expr {$low - $measured}] [expr {abs($measured - $middle)}]]
+  } elseif {$measured > $high} {
+    return [list [expr {$measured - $high}] [expr {abs($measured - $middle)}]]
+  }
+  return [list 0.0 [expr {abs($measured - $middle)}]]
+}
+
+proc sram_search {clock_pin} {
+  global block taps sram_reach hookups sram_tries correction target register_mean sram_window sram_inside
   set sram_name [[$clock_pin getInst] getName]
   set pin_box [$clock_pin getBBox]
   set pin_x [ord::dbu_to_microns [$pin_box xMin]]
@@ -115,6 +129,7 @@ foreach sram $srams {
 
   set best {}
   set best_miss 1e9
+  set best_try 0
   set tried {}
   for {set try 1} {$try <= $sram_tries} {incr try} {
     set ranked {}
@@ -136,28 +151,62 @@ foreach sram $srams {
     estimate_parasitics -placement
     set measured [sram_lead $clock_pin]
     set correction [expr {$register_mean - $measured - $predicted}]
-    set miss 0.0
-    if {$measured < [lindex $sram_window 0]} {
-      set miss [expr {[lindex $sram_window 0] - $measured}]
-    } elseif {$measured > [lindex $sram_window 1]} {
-      set miss [expr {$measured - [lindex $sram_window 1]}]
-    }
+    lassign [sram_miss $measured] miss off_middle
     puts [format "cts: %s on %s by %d %s, %.1f um away, lead %.1f ps at FF" $sram_name [$tap_net getName] \
       $stages $master $distance $measured]
-    if {$miss < $best_miss} {
-      set best_miss $miss
+    set score [expr {$miss * 1000.0 + $off_middle}]
+    if {$score < $best_miss} {
+      set best_miss $score
       set best [list $tap_net $master $stages]
+      set best_try $try
     }
-    if {$miss == 0.0} {
+    if {$measured >= [lindex $sram_window 0] + $sram_inside && $measured <= [lindex $sram_window 1] - $sram_inside} {
       break
     }
   }
-  if {$best_miss > 0.0} {
+  if {$best_try != $try || $try > $sram_tries} {
     sram_unhook $block $clock_pin
     $clock_pin disconnect
     sram_hook $block $clock_pin {*}$best
   }
   puts "cts: $sram_name from [[lindex $best 0] getName] by [lindex $best 2] [lindex $best 1]"
+}
+
+foreach sram $srams {
+  sram_search [lindex $sram 0]
+}
+
+# Each hook-up loads the tree above the taps of the ones before it, and the
+# legalisation moves the buffers that stand beside a tap's driver: in run
+# int2 u_act0's lead fell from 63.5 ps at its hook-up to 52.1 ps at the end
+# of the stage. The leads are read again once the buffers are legal, and an
+# SRAM outside the window searches again, for two rounds at most.
+detailed_placement
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival core_clk fast]
+  set target [expr {$register_mean - $lead}]
+  set outside {}
+  foreach sram $srams {
+    set clock_pin [lindex $sram 0]
+    set measured [sram_lead $clock_pin]
+    puts [format "cts: round %d, %s lead %.1f ps at FF" $round [[$clock_pin getInst] getName] $measured]
+    if {[lindex [sram_miss $measured] 0] > 0.0} {
+      lappend outside $clock_pin
+    }
+  }
+  if {![llength $outside]} {
+    break
+  }
+  foreach clock_pin $outside {
+    sram_search $clock_pin
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
+foreach sram $srams {
+  set clock_pin [lindex $sram 0]
+  puts [format "cts: %s lead %.1f ps at FF after the hook-ups" [[$clock_pin getInst] getName] [sram_lead $clock_pin]]
 }
 detailed_placement
 global_connect
