@@ -53,9 +53,6 @@ proc balance_tree {block} {
     set head [[[$iterm getNet] getFirstOutput] getInst]
     set head_name [$head getName]
     dict incr branch_count $head_name
-    if {[dict exists $::plan_port_registers [$inst getName]]} {
-      dict incr ::balance_port_count $head_name
-    }
     if {![dict exists $branch_sum $head_name]} {
       dict set branch_sum $head_name 0.0
     }
@@ -83,17 +80,7 @@ proc balance_tree {block} {
   return [list $parent $means $branch_count]
 }
 
-set balance_port_count {}
 lassign [balance_tree $block] parent means counts
-
-# Leaves whose registers mostly take data input ports keep the plan's lead
-# on them (flow/clock_plan.tcl), so their target is that much earlier.
-set balance_offsets {}
-dict for {head count} $counts {
-  if {[dict exists $balance_port_count $head] && 2 * [dict get $balance_port_count $head] >= $count} {
-    dict set balance_offsets $head $plan_port_lead
-  }
-}
 
 # Target: the latest leaf of at least 8 registers, less the window that the
 # planned top of the tree leaves between its branches.
@@ -110,11 +97,10 @@ set target [expr {$target - $balance_window}]
 # the wire to it; at 25 ps a buffer the leaves came within 50 ps of each other
 # at SS, where more passes overshot. A leaf later than the target needs
 # nothing, so that its siblings do not take its lateness on top of their own.
-proc balance_plan {parent means target step tolerance offsets} {
+proc balance_plan {parent means target step tolerance} {
   set need {}
   dict for {head mean} $means {
-    set offset [expr {[dict exists $offsets $head] ? [dict get $offsets $head] : 0.0}]
-    set deficit [expr {max(0.0, $target - $offset - $mean)}]
+    set deficit [expr {max(0.0, $target - $mean)}]
     set node $head
     while {$node ne ""} {
       if {![dict exists $need $node] || [dict get $need $node] > $deficit} {
@@ -134,7 +120,7 @@ proc balance_plan {parent means target step tolerance offsets} {
   return $plan
 }
 
-set plan [balance_plan $parent $means $target $balance_step $balance_tolerance $balance_offsets]
+set plan [balance_plan $parent $means $target $balance_step $balance_tolerance]
 set inserted 0
 foreach {node buffers} $plan {
   set inst [$block findInst $node]
@@ -162,5 +148,5 @@ dict for {head mean} $means {
   set low [expr {min($low, $mean)}]
   set high [expr {max($high, $mean)}]
 }
-puts [format "clock_balance: target %.1f ps at SS, %d buffers before %d cells, branch means %.1f to %.1f ps, %d port leaves %.1f ps ahead" \
-  $target $inserted [expr {[llength $plan] / 2}] $low $high [dict size $balance_offsets] $plan_port_lead]
+puts [format "clock_balance: target %.1f ps at SS, %d buffers before %d cells, branch means %.1f to %.1f ps" \
+  $target $inserted [expr {[llength $plan] / 2}] $low $high]

@@ -16,33 +16,6 @@ set plan_passes 4
 set plan_moves 8
 set plan_joins 2
 
-# Port branches. A branch whose registers mostly take a data input port
-# through buffers only is aimed plan_port_lead ahead of the target, within
-# plan_port_tolerance. Their hold from the port counts from the budget's
-# reference register, the one nearest the mean, with the early derate on
-# its clock and the late one on theirs: on the tree stage of run int2 the
-# 1,024 registers of the eight u_lat_in entry gates sat 11 ps after the mean
-# at FF, and their 1,176 port endpoints took 1,541 of the stage's 2,199 hold
-# buffers (runs/hold12.rst). The lead stays well inside the 44.45 ps that
-# sign-off allows between port registers and the mean at every corner.
-set plan_port_lead 25.0
-set plan_port_tolerance 10.0
-set plan_port_registers [tree_port_registers $block]
-proc plan_port_head {head} {
-  set sinks [tree_sinks [tree_output_net $head]]
-  if {![llength $sinks]} {
-    return 0
-  }
-  set taking 0
-  foreach sink $sinks {
-    if {[dict exists $::plan_port_registers [[$sink getInst] getName]]} {
-      incr taking
-    }
-  }
-  return [expr {2 * $taking >= [llength $sinks]}]
-}
-set plan_port_heads {}
-
 # the builder's delay buffers
 set removed 0
 foreach inst [$block getInsts] {
@@ -144,14 +117,6 @@ for {set pass 1} {1} {incr pass} {
   lassign [tree_trunk $block] trunk terminals
   set heads [tree_heads $block]
   set taps [tree_taps $trunk]
-  if {$pass == 1} {
-    foreach head $heads {
-      if {[plan_port_head $head]} {
-        dict set plan_port_heads [$head getName] 1
-      }
-    }
-    puts "clock_plan: [dict size $plan_port_registers] registers take data input ports, [dict size $plan_port_heads] branch heads aimed $plan_port_lead ps ahead"
-  }
   set branches {}
   set floor 0.0
   foreach head $heads {
@@ -178,15 +143,8 @@ for {set pass 1} {1} {incr pass} {
       }
       set earliest [expr {min($earliest, $arrival + $wire_delay * $distance + $own)}]
     }
-    set offset 0.0
-    set tolerance $plan_tolerance
-    if {[dict exists $plan_port_heads [$head getName]]} {
-      set offset $plan_port_lead
-      set tolerance $plan_port_tolerance
-    } else {
-      set floor [expr {max($floor, min($earliest, $mean))}]
-    }
-    dict set branches [$head getName] [list $head $mean $own $count $earliest $excluded $offset $tolerance]
+    dict set branches [$head getName] [list $head $mean $own $count $earliest $excluded]
+    set floor [expr {max($floor, min($earliest, $mean))}]
   }
   if {$pass == 1} {
     set target $floor
@@ -195,11 +153,11 @@ for {set pass 1} {1} {incr pass} {
   set high 0.0
   set errors {}
   dict for {name branch} $branches {
-    lassign $branch head mean own count earliest excluded offset tolerance
+    lassign $branch head mean own count earliest excluded
     set low [expr {min($low, $mean)}]
     set high [expr {max($high, $mean)}]
-    if {abs($mean - $target + $offset) > $tolerance} {
-      lappend errors [list $name [expr {abs($mean - $target + $offset)}]]
+    if {abs($mean - $target) > $plan_tolerance} {
+      lappend errors [list $name [expr {abs($mean - $target)}]]
     }
   }
   set range [expr {$high - $low}]
@@ -230,11 +188,11 @@ for {set pass 1} {1} {incr pass} {
     if {$moved >= $plan_moves} {
       break
     }
-    lassign [dict get $branches [lindex $entry 0]] head mean own count earliest excluded offset tolerance
+    lassign [dict get $branches [lindex $entry 0]] head mean own count earliest excluded
     lassign [tree_location $head] hx hy
     set input [tree_clock_input $head]
     set best ""
-    set best_error [expr {abs($mean - $target + $offset)}]
+    set best_error [expr {abs($mean - $target)}]
     foreach tap $taps {
       lassign $tap net arrival tx ty
       if {$net in $excluded || $net eq [$input getNet]} {
@@ -247,7 +205,7 @@ for {set pass 1} {1} {incr pass} {
       if {$distance > $plan_reach} {
         continue
       }
-      set error [expr {abs($arrival + $wire_delay * $distance + $own - $target + $offset)}]
+      set error [expr {abs($arrival + $wire_delay * $distance + $own - $target)}]
       if {$error < 0.5 * $best_error} {
         set best_error $error
         set best $net
@@ -313,7 +271,7 @@ proc plan_room {head sinks} {
 }
 
 proc plan_gate_enables {} {
-  global plan_enable_bound plan_tolerance plan_reach wire_delay plan_port_heads plan_port_lead plan_port_tolerance
+  global plan_enable_bound plan_tolerance plan_reach wire_delay
   set block [ord::get_db_block]
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -334,11 +292,7 @@ proc plan_gate_enables {} {
     set own [expr {$branch_mean - $input_arrival}]
     set sinks [tree_sinks [tree_output_net $head]]
     set room [plan_room $head $sinks]
-    set limit [expr {$mean + $plan_tolerance}]
-    if {[dict exists $plan_port_heads $name]} {
-      set limit [expr {$mean - $plan_port_lead + $plan_port_tolerance}]
-    }
-    set shift [expr {min($plan_enable_bound - $slack, $room - $plan_enable_bound, $limit - $branch_mean)}]
+    set shift [expr {min($plan_enable_bound - $slack, $room - $plan_enable_bound, $mean + $plan_tolerance - $branch_mean)}]
     puts [format "clock_plan: gate %s enable %.1f ps, registers at %.1f ps (mean %.1f), room %.1f ps, shift %.1f ps" \
       $name $slack $branch_mean $mean $room $shift]
     if {$shift < 3.0} {

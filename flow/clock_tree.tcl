@@ -235,34 +235,3 @@ proc tree_taps {trunk} {
   }
   return $taps
 }
-
-# Registers that take a core_clk data input port (lat_*, cmd_*, shm_in_*) on
-# their D pin through buffers only: their hold from the port counts from the
-# port budget's reference register, whatever their own clock, so a late
-# branch of them costs a hold buffer at each.
-proc tree_port_registers {block} {
-  set registers {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || ![string match {lat_*} [$bterm getName]] &&
-        ![string match {cmd_*} [$bterm getName]] && ![string match {shm_in_*} [$bterm getName]]} {
-      continue
-    }
-    set nets [list [$bterm getNet]]
-    while {[llength $nets]} {
-      set nets [lassign $nets net]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [tree_loads $net] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match "BUF*" $master] || [string match "HB*" $master]} {
-          lappend nets [tree_output_net $inst]
-        } elseif {[[$iterm getMTerm] getName] eq "D" && [regexp {^(SDFH|DFFH)} $master]} {
-          dict set registers [$inst getName] 1
-        }
-      }
-    }
-  }
-  return $registers
-}
