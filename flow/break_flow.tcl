@@ -8,6 +8,11 @@ set inst [[ord::get_db_block] findInst $macro]
 lassign [$inst getOrigin] x y
 $inst setPlacementStatus PLACED
 $inst setOrigin [expr {$x + 1}] $y
+
+# a net named after an instance
+set net [lindex [lmap net [[ord::get_db_block] getNets] {
+  expr {[$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL" ? $net : [continue]}}] 0]
+$net rename [[[$net getFirstOutput] getInst] getName]
 write_db $::env(OUTPUT)
 
 # the pass-through's output delays dropped, and a constraint on a port that

@@ -102,6 +102,29 @@ if {[llength $illegal] > 0} {
   puts "PASS macros: [expr {[llength $boxes] / 2}] macros fixed inside the core, on the grid, apart"
 }
 
+# Nets and instances apart by name. A written netlist declares both in one
+# scope, and the tools that read it back refuse or rename a net that shares
+# its name with an instance: run rc1's scan_en tree, whose 607 nets took their
+# buffers' names, lost its parasitics in sign-off (606 nets) and stopped
+# sign-off's power and IR reads of the netlist.
+set block [ord::get_db_block]
+set instance_names {}
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set shared {}
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    lappend shared [$net getName]
+  }
+}
+if {[llength $shared] > 0} {
+  puts "FAIL names: [llength $shared] nets share an instance's name: [join [lrange $shared 0 4] {, }]"
+  incr failures
+} else {
+  puts "PASS names: no net shares an instance's name"
+}
+
 if {$failures > 0} {
   puts "flow_checks: $failures checks failed"
   exit 1

@@ -334,7 +334,8 @@ check_floorplan_fails: $(PLACE_DIR)/ntd.odb
 early_place: $(PLACE_DIR)/ntd.odb
 	signoff run signoff/ntd.toml --early $< --out build/signoff/early_place
 
-# constraints that match nothing, unconstrained endpoints and illegal macros
+# constraints that match nothing, unconstrained endpoints, illegal macros and
+# nets named after instances
 .PHONY: flow_checks flow_checks_fails
 
 FLOW_CHECK_ENV = SOURCE=$(PLACE_DIR)/ntd.odb REPORTS=$(CHECK_DIR) SDC=$(SDC)
@@ -344,8 +345,9 @@ flow_checks: $(PLACE_DIR)/ntd.odb
 	$(call run,$(FLOW_CHECK_ENV) $(OPENROAD_TCL) flow/flow_checks.tcl,$(CHECK_DIR)/flow_checks.log)
 	@grep -h "^PASS\|^FAIL" $(CHECK_DIR)/flow_checks.log
 
-# The checks must fail on a copy with an unfixed macro off its place, a
-# constraint on a missing port and the pass-through's output delays dropped.
+# The checks must fail on a copy with an unfixed macro off its place, a net
+# named after an instance, a constraint on a missing port and the
+# pass-through's output delays dropped.
 flow_checks_fails: $(PLACE_DIR)/ntd.odb
 	@mkdir -p $(CHECK_DIR)/broken
 	$(call run,SOURCE=$< OUTPUT=$(CHECK_DIR)/broken/broken.odb BROKEN_SDC=$(CHECK_DIR)/broken/broken.sdc SDC=$(SDC) \
@@ -354,7 +356,7 @@ flow_checks_fails: $(PLACE_DIR)/ntd.odb
 	  $(OPENROAD_TCL) flow/flow_checks.tcl > $(CHECK_DIR)/broken/flow_checks.log 2>&1; then \
 	  echo "flow_checks.tcl passed a broken layout"; exit 1; \
 	fi
-	@for rule in "sdc func" unconstrained macros; do \
+	@for rule in "sdc func" unconstrained macros names; do \
 	  grep -q "^FAIL $$rule" $(CHECK_DIR)/broken/flow_checks.log || \
 	    { cat $(CHECK_DIR)/broken/flow_checks.log; echo "flow_checks.tcl did not fail $$rule on the broken layout"; exit 1; }; \
 	done

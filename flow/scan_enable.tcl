@@ -42,7 +42,9 @@ proc scan_enable_buffer {block master_name name x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # The net takes its own name: a written netlist that declares a net and an
+  # instance of one name is refused by the tools that read it back.
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst getFirstOutput] connect $net
   return $inst
 }
