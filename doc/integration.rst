@@ -248,8 +248,10 @@ root of the free-running register tree is hung on the trunk net that brings its 
 arrival at SS. Leaves more than 45 ps under the latest are then raised by buffers at the top of each subtree
 that is early. No register hangs on a net that also drives tree cells. Each SRAM clock pin is driven through
 one or two buffers of its own from a trunk tap, chosen and sized so that the pin leads the registers' mean by
-60 to 72 ps at FF. Hold into the macros is met without delay cells, and the read data leaving them keeps
-about 130 ps of hold margin, so it takes no hold buffer. On release 1.2's netlist at the tree stage (run int2,
+about 60 to 72 ps at FF, inside the window of 50 to 105 ps that the macros' paths allow (NTD specification,
+section Clock tree). Hold into the macros is met without delay cells, and the read data leaving them keeps
+about 130 ps of hold margin, so it takes no hold buffer. On run rc1's routed layout the leads were 60.1 to
+71.1 ps at FF. On release 1.2's netlist at the tree stage (run int2,
 estimated parasitics) the registers arrive at about 315 ps mean at SS within a spread of 81 ps; release 1.1's
 tree gave 447.6 ps mean on the routed layout. Release 1.1's figures below stand until release 1.2 is routed.
 ``apb_clk`` has a small tree in the south-east.

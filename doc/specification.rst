@@ -948,11 +948,19 @@ paths into the macro can spare that much setup margin, and the read path out of 
 
 The bound on the other side is hold out of the macro. Its read data leaves 218 ps after its clock, 196 ps with
 the early derate of a typical-only view, so a macro clocked more than about 170 ps ahead of the registers that
-take its data would miss their hold. The tree therefore aims at a lead of 60 ps at FF, which is about 100 ps at
-SS. Each macro's clock pin is driven by a BUFx8 of its own beside the macro, since its 25 fF would slow any net
-of the tree. That buffer is fed from the ungated ``core_clk`` tree, at the buffer whose arrival, with about
-0.55 ps for each um of wire to the macro at FF, comes nearest the target. The clock report of the flow gives
-each macro's lead at both corners.
+take its data would miss their hold. The tree therefore aims at a lead of 60 to 72 ps at FF, which is about 100 to
+120 ps at SS. Each macro's clock pin is driven by one or two buffers of its own from a tap of the ungated
+``core_clk`` tree, since its 25 fF would slow any net of the tree; the tap and buffers are those whose measured
+lead comes nearest the aim.
+
+The window that the leads must meet comes from the macros' own paths on a routed layout. A lead change moves
+hold into a macro and setup out of it one way, and setup into it and hold out of it the other, so each macro's
+worst slacks give the leads at which every path keeps the flow's margins (setup 5 ps, hold 10 ps;
+``flow/sram_paths.tcl``). On run rc1's routed and extracted layout, with leads of 60.1 to 71.1 ps, every
+SRAM path kept those margins, and the six macros together allowed 45.1 to 112.9 ps at FF: the lower bound is
+``u_act1``'s input hold at FF (26.0 ps at a lead of 61.1 ps), the upper one ``u_slab0``'s read-data hold at SS.
+The window is 50 to 105 ps at FF, which keeps about 5 ps of that range for the estimate's error before
+routing. The clock report of the flow gives each macro's lead at both corners and fails outside the window.
 
 The tree builder uses LVT buffers (BUFx4 to BUFx12), and the clock wires are estimated at the resistance of M5,
 where they run, rather than the platform's default for clock nets.

@@ -230,14 +230,21 @@ puts $stream [format "%-24s %8d" "on SRAM read data" $sram_hold]
 puts $stream ""
 
 # the flow's clock goals
+# The SRAM leads are judged against the range that the SRAM paths allow.
+# On run rc1's routed and extracted layout (flow/sram_paths.tcl) every SRAM
+# path kept the flow's margins for leads of 45.1 to 112.9 ps at FF, bound by
+# u_act1's input hold at FF and u_slab0's read-data hold at SS; the window
+# keeps about 5 ps of that for the estimate's error. The tree stage aims at
+# 60 to 72 ps inside it (flow/sram_clock.tcl).
 set insertion [dict get $all {core_clk slow}]
 set insertion_mean [tree_mean $insertion]
 set insertion_spread [expr {[tcl::mathfunc::max {*}$insertion] - [tcl::mathfunc::min {*}$insertion]}]
 set goals [list \
   "register insertion mean at SS, ps" $insertion_mean max 360.0 \
   "register insertion spread at SS, ps" $insertion_spread max 95.0 \
-  "SRAM lead at FF, least, ps" [tcl::mathfunc::min {*}[dict values $sram_leads]] min 60.0 \
-  "SRAM lead at FF, most, ps" [tcl::mathfunc::max {*}[dict values $sram_leads]] max 72.0 \
+  "SRAM lead at FF, least, ps" [tcl::mathfunc::min {*}[dict values $sram_leads]] min 50.0 \
+  "SRAM lead at FF, most, ps" [tcl::mathfunc::max {*}[dict values $sram_leads]] max 105.0 \
+  "hold buffers" $hold_cells max 1200 \
   "hold buffers on SRAM read data" $sram_hold max 40 \
   "registers on nets above the leaves" $upper_sinks max 0 \
   "single-load cells ahead of a tenth of the registers" $root_delay max 0]

@@ -1,8 +1,10 @@
 # The SRAMs need 50 ps of hold on every input and give their read data
 # about 200 ps after the clock, so their clock pins take a tap that leads
 # the registers' mean by 60 to 72 ps at FF: hold into them is met without
-# chains of delay cells, and hold out of them keeps its margin. Each pin
-# has a buffer of its own, since its 25 fF would slow a tree net.
+# chains of delay cells, and hold out of them keeps its margin. The SRAM
+# paths allow 50 to 105 ps (the clock report's window, from run rc1's routed
+# paths), and the search keeps its aim of 60 to 72 ps inside that range.
+# Each pin has a buffer of its own, since its 25 fF would slow a tree net.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 source [file dirname [info script]]/clock_tree.tcl
