@@ -33,17 +33,19 @@ elif mode == "core":
     width = core.xMax() - core.xMin()
     block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMin() + int(0.8 * width), core.yMax()))
     print(f"break_database: core cut from {width} to {int(0.8 * width)} database units wide")
-elif mode == "sram_root":
-    # the first SRAM clock buffer fed from the clock port, as if its tap had
-    # moved to the root of the tree
-    port_net = block.findNet("core_clk")
+elif mode == "sram_leaf":
+    # the first SRAM clock buffer fed from a register leaf net of the tree, as
+    # if its tap had moved to the bottom: the SRAM is then clocked with the
+    # registers, far under the window of leads that its paths allow
     buffers = sorted(inst.getName() for inst in block.getInsts() if inst.getName().endswith("_clock_buffer"))
-    if port_net is None or not buffers:
-        sys.exit("break_database: no core_clk net or no SRAM clock buffer")
+    leaves = sorted(net.getName() for net in block.getNets()
+                    if net.getName().startswith("clknet_leaf_") and net.getName().endswith("_core_clk_regs"))
+    if not buffers or not leaves:
+        sys.exit("break_database: no SRAM clock buffer or no leaf net of the register tree")
     clock_input = block.findInst(buffers[0]).findITerm("A")
     clock_input.disconnect()
-    clock_input.connect(port_net)
-    print(f"break_database: {buffers[0]} fed from core_clk")
+    clock_input.connect(block.findNet(leaves[0]))
+    print(f"break_database: {buffers[0]} fed from {leaves[0]}")
 else:
     sys.exit(f"break_database: no mode {mode}")
 

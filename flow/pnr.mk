@@ -227,10 +227,10 @@ sram_paths: $(FINAL_DIR)/ntd.odb
 	@cat $(FINAL_DIR)/reports/sram_paths.rpt
 
 # The report must fail on a tree stage database whose first SRAM clock
-# buffer is fed from the clock port.
+# buffer is fed from a leaf net of the register tree.
 clock_report_fails: $(CTS_DIR)/ntd.odb
 	@mkdir -p $(CTS_DIR)/broken
-	$(call run,$(OPENROAD_PYTHON) check/break_database.py sram_root $< $(CTS_DIR)/broken/ntd.odb,$(CTS_DIR)/broken/break.log)
+	$(call run,$(OPENROAD_PYTHON) check/break_database.py sram_leaf $< $(CTS_DIR)/broken/ntd.odb,$(CTS_DIR)/broken/break.log)
 	@grep "^break_database" $(CTS_DIR)/broken/break.log
 	@if SOURCE=$(CTS_DIR)/broken/ntd.odb SPEF= REPORTS=$(CTS_DIR)/broken $(OPENROAD_TCL) flow/clock_report.tcl \
 	  > $(CTS_DIR)/broken/clock_report.log 2>&1; then \
