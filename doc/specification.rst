@@ -676,8 +676,8 @@ of one functional core period from the mean ``core_clk`` arrival, on top of the 
 any buffer. In that mode ``scan_en`` therefore counts from ``apb_clk`` as well, with the same 440 ps budget
 against the mean ``apb_clk`` arrival, and its change is timed for setup and hold at those flip-flops on
 ``apb_clk`` at 10 ns. The ``core_clk`` reference into the ``apb_clk`` flip-flops, and the ``apb_clk`` reference
-into the ``core_clk`` ones, are false paths: each is the same change that the other reference times on the
-capturing clock. The flow's constraints leave ``scan_en`` free as well, with eleven
+into the ``core_clk`` ones, are the same change that the other reference times on the capturing clock; as
+crossings they keep a bound of one 10 ns period and no hold check. The flow's constraints leave ``scan_en`` free as well, with eleven
 ``core_clk`` cycles for its setup, so that its hold gets repaired. Placement gives ``scan_en`` a tree of
 buffers from its port buffer, in which every load sits below the same number of buffers.
 

@@ -31,12 +31,17 @@ if {$ntd_mode eq "scan_enable"} {
   set_input_delay {*}$apb_arrival -max $scan_input_delay -add_delay [get_ports scan_en]
   set_input_delay {*}$apb_arrival -min 0 -add_delay [get_ports scan_en]
   # The core_clk-referenced change of scan_en into the apb_clk flops is the
-  # same change that the apb_clk reference above times on their own clock;
-  # as a crossing it would take the bound of one functional core period.
-  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+  # same change that the apb_clk reference above times on their own clock.
+  # As a crossing it keeps a bound, of one tester period in this mode, in
+  # place of the functional core period that crossing.sdc gives.
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+  # hold is meaningless across the crossing, see above
+  set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
   # Likewise the apb_clk reference into the core_clk flops and clock gates,
   # which the core_clk reference times.
-  set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+  # hold is meaningless across the crossing, see above
+  set_false_path -hold -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }
 
 # scan_en changes only in scan test, where every clock runs at 10 ns and the
