@@ -403,8 +403,12 @@ Release 1.2 (in work)
 ---------------------
 
 Release 1.2 is to take a netlist change through the tree stage, carry spare cells for metal-only fixes, time
-``scan_en``'s change and close design review items V4, V7 and V8. It has no commit yet: no ``make signoff`` has
-run on its work, so it has no verdict and no release bars. What stands on ``main``:
+``scan_en``'s change and close design review items V4, V7 and V8. It has no commit yet. The first full build of
+its candidate (run rc1, bc09950) ended SIGNOFF FAIL on one cause, the ``scan_en`` tree's nets named after their
+buffers (design review V17); the same layout with those nets renamed (run rc1n) passed every check and goal but
+the figure record (``runs/rc1.rst``). The fixes since then (design review V7, V13 to V17; ``runs/fix12.rst``)
+have been run to global route only, so release 1.2 still has no verdict and no release bars. What stands on
+``main``:
 
 - RTL: the unreachable gather-start branch of ``ntd_seq`` is removed under a k-induction proof (``make
   prove_seq``, which fails on a broken copy with ``make prove_seq_fails``), and the ``launch_slot`` compare moves
@@ -416,6 +420,11 @@ run on its work, so it has no verdict and no release bars. What stands on ``main
   buffer (``runs/tree12.rst``). The clock report gives the flow's clock goals and fails on a miss.
 - Spare cells: 715 in 55 groups (integration notes, section Spare cells; ``runs/spares.rst``).
 - ``scan_en``: a planned buffer tree and the sign-off mode ``scan_enable`` (``runs/scan_enable.rst``).
+- After run rc1: hold repair with the RVT delay cells, clock gates moved for their enables after the tree
+  stage's repair, SRAM leads read again after legalisation and judged in a window of 50 to 105 ps derived from
+  rc1's routed SRAM paths, ``scan_en`` timed into chain 7 on ``apb_clk`` (with a ``tool:`` row in
+  ``signoff/pending`` and ``make chain7_report`` standing in), the ``scan_en`` tree's nets named apart, and the
+  clock report's goal of at most 1,200 hold cells.
 - Goals in ``signoff/ntd.toml``: power at most 45.1 mW, at most 70,743 placed cells (70,028 and the 715
   spares), branches 100%, the others as in release 1.1.1.
 

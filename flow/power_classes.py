@@ -101,6 +101,12 @@ for inst in block.getInsts():
         group = ("physical", "fill, taps and decaps")
     elif master.isBlock():
         group = ("macros", "SRAM models")
+    elif name.startswith("spare_"):
+        # spare cells of flow/spares.py, tied off and never switching
+        group = ("spare", "spare cells")
+    elif name.startswith("scan_enable_"):
+        # the scan_en tree of flow/scan_enable.tcl
+        group = ("test", "scan_en tree")
     elif cell.startswith("ICG"):
         group = ("clock", "clock gates")
     elif name.startswith("clkload"):

@@ -839,6 +839,116 @@ the worst hold slack, DRC the router's violations at the end of detailed routing
      - not run
      - not run
      - insertion 326.4 ps mean at SS, SRAM leads 56.1 to 70.4 ps at FF, 2,168 hold buffers
+   * - fix12a
+     - 12-22 23:06
+     - bc09950, database before hold repair kept
+     - 3
+     - tree stage
+     - -25.6
+     - -0.09
+     - not read
+     - not run
+     - not run
+     - tree database equal to int2's; 2,199 hold cells, 1,663 of them on input-port paths
+   * - fix12b
+     - 12-22 23:49
+     - working tree, fb9dd31's gate enables and SRAM rounds
+     - 3
+     - tree stage
+     - -11.7
+     - -0.02
+     - not read
+     - not run
+     - not run
+     - wave gate's enable -23.5 to -7.2 ps after repair; 2,202 hold cells
+   * - fix12c
+     - 12-23 00:33
+     - working tree, fb9dd31 without its delay cells
+     - 3
+     - tree stage
+     - -11.8
+     - -0.02
+     - not read
+     - not run
+     - not run
+     - port branches 25 ps ahead; 1,974 hold cells
+   * - fix12d
+     - 12-23 01:10
+     - fb9dd31
+     - 3
+     - global route
+     - +15.4
+     - 0
+     - +10.0 ps
+     - 0
+     - not run
+     - 64,847 cells, 1,224 hold cells (1,166 at the tree)
+   * - fix12e
+     - 12-23 01:58
+     - fb9dd31 without the port lead
+     - 3
+     - global route
+     - +15.0
+     - 0
+     - +10.0 ps
+     - 0
+     - not run
+     - 64,774 cells, 1,153 hold cells (1,100 at the tree)
+   * - fix12f
+     - 12-23 02:45
+     - working tree, 8bd0b60's flow
+     - 3
+     - global route
+     - +15.0
+     - 0
+     - +10.0 ps
+     - 0
+     - not run
+     - the same figures as fix12e; every clock-report goal met at the tree stage
+   * - r111b
+     - 12-23 01:10
+     - fb9dd31 with ee7c26b's RTL, ``build/`` empty
+     - 3
+     - global route
+     - +15.5
+     - 0
+     - +9.9 ps
+     - 0
+     - not run
+     - 66,272 cells, 1,385 hold cells
+   * - r111c
+     - 12-23 02:50
+     - working tree, 8bd0b60's flow with ee7c26b's RTL, ``build/`` empty
+     - 3
+     - global route
+     - +15.0
+     - 0
+     - +10.0 ps
+     - 0
+     - not run
+     - 66,281 cells, 1,420 hold cells (1,199 at the tree); every clock-report goal met at the tree stage
+   * - rc1
+     - 12-23 01:52
+     - clean clone of bc09950, ``build/`` empty
+     - 3
+     - sign-off: SIGNOFF FAIL, 20 passed
+     - +20.7 (sign-off, SS)
+     - 0
+     - +5.5 ps (FF)
+     - 0
+     - 0
+     - netlist names clash (scan_en tree), so sign-off's netlist reads ended in error; 7 route iterations, 78 min; 177 min in all
+   * - rc1n
+     - 12-23 02:15
+     - rc1's layout, scan_en nets renamed; checks of bc09950
+     - 3
+     - sign-off: SIGNOFF FAIL on record alone, 29 passed
+     - +20.7 (sign-off, SS)
+     - 0
+     - +5.5 ps (FF)
+     - 0
+     - 0
+     - 44.80 mW, 66,689 placed cells, 2,346 hold cells; every goal met
 
 Records
 -------
@@ -886,4 +996,10 @@ rtl12-grt to        design review V4 and V8 (no record of their own: the RTL's t
 rtl12-tap
 base to r111        ``tree12.rst``: the causes in release 1.1's tree stage, the planned top of the tree, the SRAM
                     taps and the clock report on both netlists; ``tree12_reports.txt``, excerpts of their reports
+fix12a to r111c     ``fix12.rst``: hold cells by class and the delay cells, clock-gate enables, SRAM leads and their
+                    window, ``scan_en`` into chain 7, global route on both netlists; ``placed12.rst`` and
+                    ``placed12_paths.txt``, the 1.2 netlist's placed timing; ``fix12_reports.txt``
+rc1, rc1n           ``rc1.rst``: the first full build of release 1.2's candidate, its verdict and its cause, the
+                    eco stage against sign-off, by class against release 1.1 (``power_rc1.txt``); its picture
+                    ``layout_rc1.png`` (``make picture`` in rc1); ``rc1_reports.txt``
 =================== ==========================================================================================

@@ -10,15 +10,23 @@ gather and weights are hidden behind the current wave's compute. The block also 
 
 ![Routed block of run rel111 (release 1.1.1, the layout of rel11c), cell density in 2 um squares without fill, macros in blue, halos in pink, pins in red](runs/layout.png)
 
-**Release 1.2 is not made yet.** Its work is on `main` and builds from any commit of it, but no `make signoff`
-has run on it. Its RTL removes the unreachable branch of `ntd_seq` under a k-induction proof (`make prove_seq`)
-and moves the `launch_slot` compare ahead of its register, with every output equal to release 1.1.1's at every
-edge (`make outputs_equal`); the bench reaches 362 of 362 branches. The flow adds 715 spare cells, a planned
-`scan_en` tree with the sign-off mode `scan_enable`, and a new top of the clock tree (`flow/clock_plan.tcl`) with
-an SRAM tap search over every trunk buffer. These were judged at the tree stage and global route only, in runs
-base, r111, int1 and int2 (`runs/tree12.rst`, `runs/spares.rst`, `runs/scan_enable.rst`): register insertion at
-SS fell from 460 to about 315 ps mean, hold buffers from 4,880 to about 2,300 cells at global route, and the
-SRAM read data takes none. Section Open, release 1.2 lists what is not done.
+**Release 1.2 is not made yet.** Its work is on `main`. Its RTL removes the unreachable branch of `ntd_seq`
+under a k-induction proof (`make prove_seq`) and moves the `launch_slot` compare ahead of its register, with every
+output equal to release 1.1.1's at every edge (`make outputs_equal`); the bench reaches 362 of 362 branches. The
+flow adds 715 spare cells, a planned `scan_en` tree with the sign-off mode `scan_enable`, and a new top of the
+clock tree (`flow/clock_plan.tcl`) with an SRAM tap search over every trunk buffer.
+
+Run rc1, the first `make signoff` of that work (a clean clone of bc09950, `build/` empty, eight threads, 177 min),
+ended `SIGNOFF FAIL ntd (not signed off): 20 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir,
+parasitics, goals`. One cause lay under all of them: the `scan_en` tree named its nets after its buffers, so the
+written netlist was refused (design review V17). The same layout with those 606 nets renamed (run rc1n) passed
+every check but the figure record: setup +20.7 ps at SS, hold +5.5 ps at FF, 44.80 mW, 66,689 placed cells, clock
+slew 53.1 ps, detailed route clean in seven iterations and 78 min, the eco stage's last figures equal to
+sign-off's within 0.03 ps (`runs/rc1.rst`). The fixes since rc1 (`runs/fix12.rst`: the net names, hold repair
+with delay cells, clock-gate enables, the SRAM lead window from rc1's routed paths, `scan_en` timed into chain 7)
+have been run to global route on both netlists only (runs fix12f and r111c: setup +15.0 ps, hold +10.0 ps, no
+overflow, every clock-report goal met at the tree stage). Release 1.2 needs a clean-checkout `make signoff` of
+the current commit; section Open, release 1.2 lists what is open.
 
 **Release 1.1.1 is made, at commit ee7c26b**. Run rel111, a `make signoff` at eight
 threads in a clean clone of that commit with `build/` linked to an empty folder, ended
@@ -65,7 +73,8 @@ every open item in `signoff/pending` and in this README. To build a release, che
     ln -s /var/cache/ntd-build build
     make signoff
 
-Release 1.2 has no commit yet; `make signoff` on `main` builds its candidate.
+Release 1.2 has no commit yet; `make signoff` on `main` builds its candidate (about three hours at eight
+threads, run rc1).
 
 Release 1.1's run took 3 hours 31 minutes at eight threads (detailed route 129 minutes, the eco stage 38,
 sign-off 15); a detailed route and a sign-off run together exceed this machine's 47 GB, so run one build at
@@ -138,28 +147,33 @@ the tree's rule kept through the ECO route (148 clock nets carry it in the final
 release 1.0's, pin by pin (section Run rel11c of `runs/release11.rst`); the release named by a commit from which
 a clean-checkout `make signoff` gives its verdict.
 
-Open, release 1.2 (work on `main`; stage runs only):
+Open, release 1.2 (work on `main`; figures from runs rc1, rc1n, fix12f and r111c):
 
-- No `make signoff` has run, so release 1.2 has no commit, no sign-off verdict and no release bars, and no
-  detailed route or eco stage has run on the new tree. Power (goal 45.1 mW), the detailed route's goal of no
-  violation within ten iterations, the eco stage's figures against sign-off's (design review V12) and the
-  clock report on the routed layout are not judged.
-- SRAM leads: at the tree stage they lie between 52.1 and 66.3 ps at FF on release 1.2's netlist (run int2)
-  and between 56.1 and 70.4 ps on release 1.1.1's (run r111), against the window of 60 to 72 ps. `u_act0` and
-  the slabs, about 120 um from the nearest early tap, come out under it; the clock report's goal fails there
-  (a row in `signoff/pending`).
-  Trimming by buffer size was tried and taken out (`runs/tree12.rst`).
-- Setup at global route is +6.5 ps in run int2 against the flow's aim of 15 ps. The worst path ends on the
-  enable of `u_gather.u_wave_gate`, a clock gate that the planned tree clocks about 184 ps before its launching
-  register.
-- Hold buffers: about 2,300 cells at global route against the goal of 120, which was set against the repair
-  log's count of insertion steps (design review V13). Most lie on scan shift paths.
-- V4: the select stage's match with `next_slot` now limits the paths into `u_stage` (+15.1 ps at global route
-  in run rtl12-tap); no margin beyond the goal.
-- The placed-cell goal of 70,743 (release 1.1's 70,028 and the 715 spares) leaves little room if the eco
-  stage adds as many cells as in 1.1; the new tree places about 4,000 fewer cells at global route.
-- In the mode `scan_enable` the scan enable pins of chain 7's 65 `apb_clk` flops are held by case analysis
-  (`runs/scan_enable.rst`).
+- No `make signoff` of the current commit: release 1.2 has no commit, no verdict and no release bars. Run rc1
+  (bc09950) failed on the netlist's names; rc1n, its layout with the names apart, met every check and goal but
+  the record, which `make signoff`'s `--record` rewrites. Everything fixed after rc1 is judged at global route.
+- `signoff/pending` holds one row: `ntd:sdc:limits/scan_enable`, reason `tool:`. In the mode `scan_enable`
+  the cross references of `scan_en` between `core_clk` and `apb_clk` keep a bound of one 10 ns tester
+  period; sign-off's `sdc` check holds every bound to the functional 0.889 ns in every mode, and with false
+  paths instead its `constrained` check fails. `make chain7_report` stands in: all 65 paths into chain 7's
+  `apb_clk` flops timed on rc1's routed layout, setup +8,947.6 ps at SS, hold +110.6 ps at FF. The release
+  will therefore be SIGNOFF OPEN at best.
+- Hold cells: 2,346 in rc1's final database (all `BUFx2`, since the tree stage barred the delay cells by a slip;
+  1,663 on input-port paths, whose hold counts from the budgets' reference register with full derates). With
+  the RVT delay cells, 1,100 at the tree stage and 1,153 at global route (fix12f), against the goal of at most
+  1,200 in the final database: 47 cells are left for the eco stage, which added 51 in rc1. On release 1.1.1's
+  netlist the final flow gives 1,420 at global route (r111c). The repair's margin stays 10 ps though rc1's
+  estimate-to-route error at FF was 2.3 ps at worst (`runs/fix12.rst`, section The repair's margin).
+- Setup at global route is +15.0 ps (fix12f, r111c), the flow's aim with no margin. The clock-gate fix took
+  `u_wave_gate`'s enable from +6.5 to over +20 ps; half of that path is one OR5 of ABC's joining terms from
+  opposite die edges (`runs/placed12.rst`), which no clock change mends.
+- Hold at FF was +5.5 ps at sign-off in rc1 against the goal of 5: the eco stage's ECO route took 3.5 ps of the
+  9 ps that its repair left.
+- SRAM leads at the tree stage lie 55.8 to 71.9 ps at FF (fix12f), inside the window of 50 to 105 ps that rc1's
+  routed SRAM paths allow (45.1 to 112.9 ps); the slabs stay under the search's aim of 60 ps, which no hook-up
+  reaches from the die's corners.
+- V4: the paths into `u_stage` are over +20 ps at global route in fix12f; the select stage's match with
+  `next_slot` is unchanged.
 
 Open, release 1.1.1 (run rel111 at ee7c26b):
 
@@ -230,9 +244,9 @@ Open, release 1.0 (and still so in 1.1 where named):
 - Setup and hold were met with little slack in release 1.0 (+0.19 ps at SS, +1.2 ps at FF); release 1.1 gives
   +18.2 and +7.0 ps.
 - `scan_en` is timed for hold only; neither sign-off mode times a change of it (NTD integration, section Known
-  limits and open items). Still so in 1.1; after 1.1.1 the mode `scan_enable` times it at every `core_clk`
-  scan flop and clock gate, but not at chain 7's 65 `apb_clk` flops, and it has not been signed off on a routed
-  layout (`runs/scan_enable.rst`).
+  limits and open items). Still so in 1.1; after 1.1.1 the mode `scan_enable` times it at every scan flop and
+  clock gate, chain 7's 65 `apb_clk` flops on `apb_clk`, and sign-off read it on rc1's routed layout (runs rc1,
+  rc1n), with the chain 7 crossing bound open as a `tool:` row (`runs/scan_enable.rst`, `runs/fix12.rst`).
 - The SRAM timing views are typical only, so paths that touch the macros are estimates at SS and FF, and the
   power is an estimate. Still so in 1.1.
 
@@ -261,7 +275,11 @@ views with the sign-off report and the bench's figures), `make clock_report`, `m
 four-state simulation, SLVT share, utilization and the views' read-back, each with a twin that must fail on a
 broken copy), `make bumps`, `make picture`, `make bench`. `ECO=0` on any of these takes the routed database to
 final without the eco stage, as run `closure` had to. `make correlation` compares the global route's estimate
-with the extracted final layout, endpoint by endpoint. `make outputs_equal` simulates release 1.1's RTL (commit
+with the extracted final layout, endpoint by endpoint. `make hold_classes` classes the tree stage's hold
+endpoints and the cells its repair took (ports, functional, shift within and between leaves, gates, SRAMs);
+`make sram_paths` gives each SRAM's worst paths on the final layout and the clock lead that they allow; `make
+chain7_report` times `scan_en` into chain 7's `apb_clk` flops in the mode `scan_enable` on the final layout
+(with `make chain7_report_fails`), standing in for the open sign-off item. `make outputs_equal` simulates release 1.1's RTL (commit
 7057783, whose outputs equal release 1.0's) beside the current RTL under the bench's twelve runs and compares every output at every edge of both
 clocks, resets included, and `make outputs_equal_fails` shows it failing on a copy with one `res_data` bit
 inverted while `res_valid` is low. Stages rerun only when the content of their inputs changes. `build/` holds
