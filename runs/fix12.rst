@@ -141,8 +141,9 @@ Shift paths within a leaf all pass, since ``flow/scan_order.tcl`` keeps each lea
 common path's credit covers their clocks. Of the steps from one leaf to the next, 236 fail (fix12a), with a
 mean skew of +2.1 ps and a 0.8 ps wire from ``QN`` to ``SI``: the two clock paths part near the top of the
 tree, so the derates on their separate parts and the 8 ps of uncertainty exceed a register's clock-to-output
-delay. The worst are steps into registers clocked 30 to 40 ps after the launching one, at a chain's kept first
-and last registers and where a chain crosses from the staging buffers into the gather.
+delay. The worst are steps into registers clocked 30 to 40 ps after the launching one, such as
+``u_stage.g_buf[1].g_row[0].g_quarter[1].quarter_q[32]`` into ``u_gather.slot_shifts_q[1][3]`` (-31.4 ps). Why
+the chain order makes those steps was not examined.
 
 The repair's margin
 ^^^^^^^^^^^^^^^^^^^
@@ -166,7 +167,8 @@ registers 25 ps before the mean, inside its tolerance, so the gate's own clock c
 SS. Half of the path is one OR5 cell that ABC built of the abort term and the north-edge head marks (record
 Placed timing of the 1.2 netlist), which the clock cannot mend.
 
-The plan's slacks before repair say little (the same enable read -250.8 ps when the plan ran in fix12b), so the
+The plan's slacks before repair say little (the same enable read -250.8 ps at the plan's step in the run that was
+not used), so the
 tree stage now calls ``plan_gate_enables`` after its setup repair: a gate whose enable has under 30 ps moves to a
 later trunk tap by what it lacks, as far as the paths from its registers to the rest of the block keep 30 ps,
 and no further than the plan's tolerance past the registers' mean. In fix12b to fix12d it moved
