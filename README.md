@@ -152,7 +152,8 @@ Open, release 1.2 (work on `main`; figures from runs rc1, rc1n, fix12f and r111c
 - No `make signoff` of the current commit: release 1.2 has no commit, no verdict and no release bars. Run rc1
   (bc09950) failed on the netlist's names; rc1n, its layout with the names apart, met every check and goal but
   the record, which `make signoff`'s `--record` rewrites. Everything fixed after rc1 is judged at global route.
-- `signoff/pending` holds one row: `ntd:sdc:limits/scan_enable`, reason `tool:`. In the mode `scan_enable`
+- `signoff/pending` holds one item in two rows (the whole run's `ntd:sdc:limits/scan_enable` and the early
+  run's `early/ntd:sdc:limits/scan_enable`), reason `tool:`. In the mode `scan_enable`
   the cross references of `scan_en` between `core_clk` and `apb_clk` keep a bound of one 10 ns tester
   period; sign-off's `sdc` check holds every bound to the functional 0.889 ns in every mode, and with false
   paths instead its `constrained` check fails. `make chain7_report` stands in: all 65 paths into chain 7's
