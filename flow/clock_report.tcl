@@ -4,17 +4,7 @@ read_db $::env(SOURCE)
 set ::clock_tree_built 1
 set ::NTD_MODE func
 read_sdc $::env(SDC)
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
-  }
-  set parasitics "extracted ($::env(SPEF))"
-} else {
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+set parasitics [corners_parasitics]
 
 # clock arrival of a register or SRAM clock pin, in ps, at each corner
 proc arrival {pin clock} {

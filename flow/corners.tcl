@@ -20,3 +20,18 @@ foreach {corner process} {slow SS fast FF} {
     read_liberty -corner $corner $lib_dir/$macro.lib
   }
 }
+
+# Parasitics for both corners: the extracted SPEF when SPEF names one, else
+# the placement estimate with the clock wires on M5. Returns what was read.
+proc corners_parasitics {} {
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(SPEF)
+    }
+    return "extracted ($::env(SPEF))"
+  }
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  return "estimated from placement"
+}

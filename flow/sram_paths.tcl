@@ -16,17 +16,8 @@ read_db $::env(SOURCE)
 set ::clock_tree_built 1
 set ::NTD_MODE func
 source /opt/signoff/sdc.tcl
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
-  }
-  set parasitics "extracted ($::env(SPEF))"
-} else {
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+source [file dirname [info script]]/clock_tree.tcl
+set parasitics [corners_parasitics]
 read_sdc $::env(SDC)
 set setup_margin 5.0
 set hold_margin 10.0
@@ -44,11 +35,6 @@ proc worst {args} {
   return [get_property [lindex $paths 0] slack]
 }
 
-proc arrival_fast {pin} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [sta::time_sta_ui [dict get $times core_clk fast]]
-}
-
 set stream [open $::env(REPORTS)/sram_paths.rpt w]
 puts $stream "SRAM paths, mode func, parasitics $parasitics"
 puts $stream [format "registers' mean clock arrival: %.1f ps at SS, %.1f ps at FF" $mean_slow $mean_fast]
@@ -58,14 +44,12 @@ puts $stream [format "%-16s %7s | %8s %8s %8s %8s | %8s %8s %8s %8s | %7s %7s" s
   in_su_ss in_su_ff in_ho_ss in_ho_ff out_su_ss out_su_ff out_ho_ss out_ho_ff low high]
 set lows {}
 set highs {}
-set missing 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set name [$inst getName]
-  set clock_pin [get_pins $name/clk]
-  set lead [expr {$mean_fast - [arrival_fast $clock_pin]}]
+  set lead [expr {$mean_fast - [tree_arrival [$inst findITerm clk] fast]}]
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
   set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
   set figures {}
@@ -77,7 +61,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         set slack [worst -path_delay $delay -corner $corner -from $pins]
       }
       if {$slack eq ""} {
-        incr missing
+        error "sram_paths: no timed path [expr {$way eq "in" ? "into" : "out of"}] $name ($delay, $corner)"
       }
       lappend figures $slack
     }
@@ -99,7 +83,4 @@ puts $stream [format "lead allowed at FF for every SRAM: %.1f to %.1f ps" [tcl::
 puts $stream "low: the least lead that keeps hold into the SRAM and setup out of it at their margins; high: the most"
 puts $stream "that keeps setup into it and hold out of it. Hold into the SRAM counts any hold buffers on its inputs."
 close $stream
-if {$missing} {
-  error "sram_paths: $missing SRAM path groups have no timed path"
-}
 puts "sram_paths: see $::env(REPORTS)/sram_paths.rpt"
