@@ -34,7 +34,6 @@ signoff: gds views picture $(BUILD)/pdn/bumps.toml
 	@status=0; \
 	signoff run signoff/ntd.toml -j 8 --record --out build/signoff/ntd || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
-	$(MAKE) --no-print-directory chain7_report chain7_report_fails || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

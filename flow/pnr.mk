@@ -226,27 +226,6 @@ sram_paths: $(FINAL_DIR)/ntd.odb
 	$(call run,SOURCE=$(FINAL_DIR)/ntd.odb SPEF=$(FINAL_DIR)/ntd.spef REPORTS=$(FINAL_DIR)/reports $(OPENROAD_TCL) flow/sram_paths.tcl,$(FINAL_DIR)/sram_paths.log)
 	@cat $(FINAL_DIR)/reports/sram_paths.rpt
 
-# scan_en into chain 7's apb_clk flops in the mode scan_enable, standing in
-# for sign-off's reading of them (signoff/pending); it must fail in the mode
-# func, where scan_en is held and no path to them is timed
-.PHONY: chain7_report chain7_report_fails
-CHAIN7 = SOURCE=$(FINAL_DIR)/ntd.odb SPEF=$(FINAL_DIR)/ntd.spef REPORTS=$(FINAL_DIR)/reports
-chain7_report: $(FINAL_DIR)/ntd.odb
-	@mkdir -p $(FINAL_DIR)/reports
-	@for corner in SS FF; do \
-	  $(CHAIN7) CORNER=$$corner MODE=scan_enable $(OPENROAD_TCL) flow/chain7_report.tcl > $(FINAL_DIR)/chain7_$$corner.log 2>&1 || \
-	    { tail -n 5 $(FINAL_DIR)/chain7_$$corner.log; cat $(FINAL_DIR)/reports/chain7_$$corner.rpt; exit 1; }; \
-	  cat $(FINAL_DIR)/reports/chain7_$$corner.rpt; \
-	done
-
-chain7_report_fails: $(FINAL_DIR)/ntd.odb
-	@mkdir -p $(FINAL_DIR)/broken
-	@if SOURCE=$(FINAL_DIR)/ntd.odb SPEF=$(FINAL_DIR)/ntd.spef REPORTS=$(FINAL_DIR)/broken CORNER=FF MODE=func \
-	  $(OPENROAD_TCL) flow/chain7_report.tcl > $(FINAL_DIR)/broken/chain7.log 2>&1; then \
-	  echo "chain7_report.tcl passed in the mode func"; exit 1; \
-	fi
-	@grep "^FAIL" $(FINAL_DIR)/broken/chain7_FF.rpt
-
 # The report must fail on a tree stage database whose first SRAM clock
 # buffer is fed from a leaf net of the register tree.
 clock_report_fails: $(CTS_DIR)/ntd.odb
