@@ -441,8 +441,10 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - minor
      - ``scan_en`` also counts from ``apb_clk`` in that mode, with the same budget, and its change into those
        flops is timed on ``apb_clk`` at 10 ns; the cross references keep a bound of one 10 ns period (5adfc1d).
-       Sign-off holds that bound to the functional 0.889 ns in every mode, so its ``sdc`` check fails there: a
-       ``tool:`` row in ``signoff/pending``, with ``make chain7_report`` standing in (open).
+       The limits file held every ``set_max_delay`` of every mode to the functional 0.889 ns, so sign-off's
+       ``sdc`` check failed there. That bar was the limits file's, not a fault of the command; the limits file
+       has dropped it, and sign-off times the 65 paths itself (the pending rows and ``make chain7_report``,
+       which stood in, are gone).
      - on run int2's global route with estimated parasitics: setup +8,900.8 ps at SS, hold +139.6 ps at FF over
        the 65 paths; on run rc1's routed layout (``make chain7_report``): setup +8,947.6 ps at SS, hold +175.7 ps
        at SS and +110.6 ps at FF; sign-off with false paths: ``constrained`` failed, with the 10 ns bound:

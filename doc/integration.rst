@@ -517,9 +517,8 @@ the mean ``apb_clk`` arrival, so that its change is timed for setup and hold at 
 ``core_clk`` reference into the ``apb_clk`` flip-flops and the ``apb_clk`` reference into the ``core_clk`` ones
 are the change that the other reference already times on the capturing clock; as crossings they keep a bound
 of one 10 ns period and no hold check, since the functional bound of 889 ps, counted from the mean ``core_clk``
-arrival on top of the budget, no tree can meet. Sign-off holds that bound to 0.889 ns in every mode, so its
-``sdc`` check fails on it; the item is open with the reason ``tool:`` in ``signoff/pending``, and ``make
-chain7_report`` stands in for the 65 paths. The flow leaves ``scan_en`` free with eleven ``core_clk`` cycles
+arrival on top of the budget, no tree can meet. Sign-off times the 65 paths in that mode, with the 10 ns bound
+on the cross references. The flow leaves ``scan_en`` free with eleven ``core_clk`` cycles
 for its setup, so that its hold is repaired. ``scan_out`` is constrained in ``func`` as well, because it
 follows the last flip-flop of its chain in both modes.
 

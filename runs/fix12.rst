@@ -222,6 +222,12 @@ clocks run at 10 ns and no tree can meet 0.889 ns on top of the 440 ps budget. T
 and SPEF, one corner a session, all 65 paths timed on ``apb_clk``, setup +8,947.6 ps at SS, hold +175.7 ps at
 SS and +110.6 ps at FF. In the mode ``func`` it fails (0 of 65 timed), as ``make chain7_report_fails`` shows.
 
+Correction: the bar of 0.889 ns on every ``set_max_delay`` came from the specification's limits file, which
+applied the functional crossing bound in every mode, and not from a fault of the command, so the ``tool:``
+reason of the two rows was not true. The limits file has dropped that bar; the rows, ``make chain7_report``
+and ``flow/chain7_report.tcl`` are gone, and sign-off times the 65 paths itself. The figures above stay as
+recorded.
+
 Global route
 ------------
 

@@ -152,13 +152,11 @@ Open, release 1.2 (work on `main`; figures from runs rc1, rc1n, fix12f and r111c
 - No `make signoff` of the current commit: release 1.2 has no commit, no verdict and no release bars. Run rc1
   (bc09950) failed on the netlist's names; rc1n, its layout with the names apart, met every check and goal but
   the record, which `make signoff`'s `--record` rewrites. Everything fixed after rc1 is judged at global route.
-- `signoff/pending` holds one item in two rows (the whole run's `ntd:sdc:limits/scan_enable` and the early
-  run's `early/ntd:sdc:limits/scan_enable`), reason `tool:`. In the mode `scan_enable`
-  the cross references of `scan_en` between `core_clk` and `apb_clk` keep a bound of one 10 ns tester
-  period; sign-off's `sdc` check holds every bound to the functional 0.889 ns in every mode, and with false
-  paths instead its `constrained` check fails. `make chain7_report` stands in: all 65 paths into chain 7's
-  `apb_clk` flops timed on rc1's routed layout, setup +8,947.6 ps at SS, hold +110.6 ps at FF. The release
-  will therefore be SIGNOFF OPEN at best.
+- The chain 7 crossing bound is closed by the limits: the specification's limits file no longer bars a
+  `set_max_delay` longer than one `core_clk` period, a bar that it had also applied in the mode `scan_enable`,
+  where `scan_en`'s cross references between `core_clk` and `apb_clk` keep a bound of one 10 ns tester period.
+  The fault lay in the limits file, not in the command. Sign-off now times `scan_en` into chain 7's 65
+  `apb_clk` flops itself; the two pending rows and the stand-in `make chain7_report` are gone.
 - Hold cells: 2,346 in rc1's final database (all `BUFx2`, since the tree stage barred the delay cells by a slip;
   1,663 on input-port paths, whose hold counts from the budgets' reference register with full derates). With
   the RVT delay cells, 1,100 at the tree stage and 1,153 at global route (fix12f), against the goal of at most
@@ -247,7 +245,8 @@ Open, release 1.0 (and still so in 1.1 where named):
 - `scan_en` is timed for hold only; neither sign-off mode times a change of it (NTD integration, section Known
   limits and open items). Still so in 1.1; after 1.1.1 the mode `scan_enable` times it at every scan flop and
   clock gate, chain 7's 65 `apb_clk` flops on `apb_clk`, and sign-off read it on rc1's routed layout (runs rc1,
-  rc1n), with the chain 7 crossing bound open as a `tool:` row (`runs/scan_enable.rst`, `runs/fix12.rst`).
+  rc1n); the chain 7 crossing bound, first barred by the limits file, is read by sign-off since the limits
+  dropped that bar (`runs/scan_enable.rst`, `runs/fix12.rst`).
 - The SRAM timing views are typical only, so paths that touch the macros are estimates at SS and FF, and the
   power is an estimate. Still so in 1.1.
 
@@ -278,9 +277,7 @@ broken copy), `make bumps`, `make picture`, `make bench`. `ECO=0` on any of thes
 final without the eco stage, as run `closure` had to. `make correlation` compares the global route's estimate
 with the extracted final layout, endpoint by endpoint. `make hold_classes` classes the tree stage's hold
 endpoints and the cells its repair took (ports, functional, shift within and between leaves, gates, SRAMs);
-`make sram_paths` gives each SRAM's worst paths on the final layout and the clock lead that they allow; `make
-chain7_report` times `scan_en` into chain 7's `apb_clk` flops in the mode `scan_enable` on the final layout
-(with `make chain7_report_fails`), standing in for the open sign-off item. `make outputs_equal` simulates release 1.1's RTL (commit
+`make sram_paths` gives each SRAM's worst paths on the final layout and the clock lead that they allow. `make outputs_equal` simulates release 1.1's RTL (commit
 7057783, whose outputs equal release 1.0's) beside the current RTL under the bench's twelve runs and compares every output at every edge of both
 clocks, resets included, and `make outputs_equal_fails` shows it failing on a copy with one `res_data` bit
 inverted while `res_valid` is low. Stages rerun only when the content of their inputs changes. `build/` holds
