@@ -5,7 +5,8 @@ layout at SS and FF and prints, for hold, the distribution of the routed
 slack minus the estimated slack over the endpoints that the estimate put
 between 0 and 12 ps (the band that hold repair works in), and the endpoints
 whose routed slack is negative; for slew, the pins over 250 ps and over
-320 ps on each side and the watched pins.
+320 ps on each side, and each side's ten worst pins with their slew on the
+other side.
 
 usage: correlation.py ESTIMATE_PREFIX ROUTED_PREFIX
 """
@@ -24,10 +25,13 @@ def load_hold(path):
 def slew_pins(path):
     pins = {}
     with open(path) as stream:
-        for line in stream:
-            fields = line.split()
-            if len(fields) == 5 and fields[4] == "(VIOLATED)":
-                pins[fields[0]] = float(fields[2])
+        for number, line in enumerate(stream, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                sys.exit(f"correlation: {path} line {number} is not a pin and a slew: {line!r}")
+            pins[fields[0]] = float(fields[1])
+    if not pins:
+        sys.exit(f"correlation: {path} holds no pin")
     return pins
 
 
@@ -55,15 +59,17 @@ def main():
         print(f"hold {corner}: {len(failing)} endpoints negative on the routed layout")
         for value, estimated, (mode, endpoint) in failing[:10]:
             print(f"  {value:7.2f} ps routed, {estimated:7.2f} ps estimated  {mode} {endpoint}")
-        slew_before = slew_pins(f"{estimate}_{corner}.slew.rpt")
-        slew_after = slew_pins(f"{routed}_{corner}.slew.rpt")
-        print(f"slew {corner}: pins over 250 ps estimated {len(slew_before)}, routed {len(slew_after)}; "
-              f"over 320 ps estimated {sum(v > 320 for v in slew_before.values())}, routed {sum(v > 320 for v in slew_after.values())}; "
-              f"worst estimated {max(slew_before.values(), default=0):.1f}, routed {max(slew_after.values(), default=0):.1f} ps")
-        watch_before = {line.split("\t")[0]: line.rstrip("\n").split("\t")[1:] for line in open(f"{estimate}_{corner}.watch.tsv")}
-        watch_after = {line.split("\t")[0]: line.rstrip("\n").split("\t")[1:] for line in open(f"{routed}_{corner}.watch.tsv")}
-        for pin in watch_before:
-            print(f"  watched {pin} at {corner}: estimated {' '.join(watch_before[pin])}; routed {' '.join(watch_after.get(pin, ['missing']))}")
-
+        slew_before = slew_pins(f"{estimate}_{corner}.slew.tsv")
+        slew_after = slew_pins(f"{routed}_{corner}.slew.tsv")
+        for limit in (250, 320):
+            print(f"slew {corner}: pins over {limit} ps estimated {sum(v > limit for v in slew_before.values())}, "
+                  f"routed {sum(v > limit for v in slew_after.values())}")
+        for side, own, other, other_name in (("estimated", slew_before, slew_after, "routed"),
+                                             ("routed", slew_after, slew_before, "estimated")):
+            worst = sorted(own, key=lambda pin: -own[pin])[:10]
+            print(f"slew {corner}: the ten worst {side} pins of {len(own)}, with the {other_name} slew")
+            for pin in worst:
+                there = f"{other[pin]:7.1f}" if pin in other else "    absent"
+                print(f"  {own[pin]:7.1f} ps {side}, {there} ps {other_name}  {pin}")
 
 main()

@@ -1,8 +1,8 @@
-# Hold slack of every endpoint within 60 ps, by mode, pins over 250 ps of
-# slew, and the slew at watched pins, at one corner, on the global route's
-# estimate or on extracted parasitics. flow/correlation.py compares two runs.
+# Hold slack of every endpoint within 60 ps, by mode, and the slew of every
+# pin, at one corner, on the global route's estimate or on extracted
+# parasitics. flow/correlation.py compares two runs.
 # env: CORNER (SS or FF), KIND (estimate or routed), SOURCE, SPEF (routed
-# only), OUT (file prefix), WATCH (pins, may be empty)
+# only), OUT (file prefix)
 set_thread_count $::env(THREADS)
 set platform $::env(PLATFORM)
 set corner $::env(CORNER)
@@ -28,19 +28,22 @@ foreach {mode value} {func 0 shift 1} {
 }
 close $out
 
-set out [open $::env(OUT).watch.tsv w]
-foreach name $::env(WATCH) {
-  set pins [get_pins -quiet $name]
-  if {[llength $pins] == 0} {
-    puts $out "$name\tmissing"
+# The slew of every pin, so that the comparison has each side's worst pins
+# whether or not any pin is over the limit (a list of violators alone is
+# empty where none is).
+set out [open $::env(OUT).slew.tsv w]
+set count 0
+foreach pin [get_pins -hierarchical *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} {
     continue
   }
-  set net [get_nets -of_objects $pins]
-  set loads [llength [get_pins -of_objects $net -filter "direction==input"]]
-  puts $out "$name\t[format %.1f [get_property $pins slew_max]]\t[get_full_name $net]\t$loads"
+  puts $out "[get_full_name $pin]\t[format %.2f $slew]"
+  incr count
 }
 close $out
-
-set_max_transition 250 [current_design]
-report_check_types -max_slew -violators > $::env(OUT).slew.rpt
+if {$count == 0} {
+  error "correlation: no pin slew read"
+}
+puts "correlation: $::env(KIND) $corner slew of $count pins"
 puts "correlation: $::env(KIND) $corner worst hold [format %.2f [worst_slack -min]] ps"

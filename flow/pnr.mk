@@ -363,19 +363,20 @@ flow_checks_fails: $(PLACE_DIR)/ntd.odb
 	@grep "^FAIL" $(CHECK_DIR)/broken/flow_checks.log
 
 # error of the global route's estimate against the final layout's extracted
-# parasitics: hold slack by endpoint and slew, at SS and FF
-# The watched pins are the far loads of net9388 (160 loads), which broke the
-# slew limit at FF in run closure.
+# parasitics: hold slack by endpoint and slew by pin, at SS and FF
+# CORRELATION_ROUTED and CORRELATION_SPEF name another routed database and its
+# parasitics for a corner (CORNER in the name), such as sign-off's extraction.
 CORRELATION_DIR = $(BUILD)/correlation
-CORRELATION_WATCH = _071374_/A1 _070103_/A1
+CORRELATION_ROUTED ?= $(FINAL_DIR)/ntd.odb
+CORRELATION_SPEF ?= $(FINAL_DIR)/ntd.spef
 
 .PHONY: correlation
-correlation: $(GRT_DIR)/ntd.odb $(FINAL_DIR)/ntd.odb
+correlation: $(GRT_DIR)/ntd.odb $(CORRELATION_ROUTED)
 	@mkdir -p $(CORRELATION_DIR)
 	@for corner in SS FF; do \
-	  CORNER=$$corner KIND=estimate SOURCE=$(GRT_DIR)/ntd.odb OUT=$(CORRELATION_DIR)/estimate_$$corner WATCH="$(CORRELATION_WATCH)" \
+	  CORNER=$$corner KIND=estimate SOURCE=$(GRT_DIR)/ntd.odb OUT=$(CORRELATION_DIR)/estimate_$$corner \
 	    $(OPENROAD_TCL) flow/correlation.tcl > $(CORRELATION_DIR)/estimate_$$corner.log 2>&1 || { tail -n 20 $(CORRELATION_DIR)/estimate_$$corner.log; exit 1; }; \
-	  CORNER=$$corner KIND=routed SOURCE=$(FINAL_DIR)/ntd.odb SPEF=$(FINAL_DIR)/ntd.spef OUT=$(CORRELATION_DIR)/routed_$$corner WATCH="$(CORRELATION_WATCH)" \
+	  CORNER=$$corner KIND=routed SOURCE=$(CORRELATION_ROUTED) SPEF=$$(echo $(CORRELATION_SPEF) | sed "s/CORNER/$$corner/") OUT=$(CORRELATION_DIR)/routed_$$corner \
 	    $(OPENROAD_TCL) flow/correlation.tcl > $(CORRELATION_DIR)/routed_$$corner.log 2>&1 || { tail -n 20 $(CORRELATION_DIR)/routed_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) flow/correlation.py $(CORRELATION_DIR)/estimate $(CORRELATION_DIR)/routed | tee $(CORRELATION_DIR)/correlation.rpt

@@ -138,3 +138,29 @@ Hold margin against the route
 corner a session) gave, at FF, 175 endpoints between 0 and 12 ps at the estimate, read at worst 2.26 ps worse
 on the routed layout (99th percentile 2.26, median 0.99 ps better), and none negative after routing; at SS none
 in that band. Record Tree stage of release 1.2, section The repair's margin, says what follows for the margin.
+
+Slew against the route
+----------------------
+
+In that first comparison the routed list of slew at FF came out empty and its worst routed slew read 0.0 ps.
+The cause was the script, not the layout: it dumped only the pins over a 250 ps limit (``report_check_types
+-max_slew -violators``), and no routed pin at FF is over 250 ps, so the list was empty and the comparison took
+its default of 0 as the worst. It also read rc1's own extraction, which had lost the 606 ``scan_en`` nets (see
+Verdict). ``flow/correlation.tcl`` now writes the slew of every pin and fails if it reads none, and
+``flow/correlation.py`` gives each side's count over 250 and 320 ps and its ten worst pins with their slew on
+the other side. Run again on rc1's global route against rc1n's final database with sign-off's extraction
+(``make correlation CORRELATION_ROUTED=... CORRELATION_SPEF=.../CORNER.spef``; the same commands, run by
+hand at four threads), hold is unchanged (175 endpoints in the band at FF, worst -2.26 ps, none negative) and:
+
+=========================== ============================ ============================
+Slew                        SS: estimated, routed        FF: estimated, routed
+=========================== ============================ ============================
+pins timed                  245,205, 245,311             245,205, 245,311
+pins over 250 ps            1,339, 1,572                 36, 0
+pins over 320 ps            0, 0                         0, 0
+worst pin                   271.7, 300.0 ps              264.8, 248.9 ps
+=========================== ============================ ============================
+
+At FF the estimate's worst pins (``_89703_/A2`` and its neighbours, 264.8 ps) read 231 to 236 ps routed, and
+the routed worst (``_65863_/A2``, 248.9 ps) read 208 ps at the estimate; at SS the routed worst (``_97490_/A2``,
+300.0 ps) read 270.9 ps at the estimate. No pin is near sign-off's limit at either corner on either side.
