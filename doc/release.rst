@@ -422,9 +422,9 @@ have been run to global route only, so release 1.2 still has no verdict and no r
 - ``scan_en``: a planned buffer tree and the sign-off mode ``scan_enable`` (``runs/scan_enable.rst``).
 - After run rc1: hold repair with the RVT delay cells, clock gates moved for their enables after the tree
   stage's repair, SRAM leads read again after legalisation and judged in a window of 50 to 105 ps derived from
-  rc1's routed SRAM paths, ``scan_en`` timed into chain 7 on ``apb_clk`` (sign-off reads it since the limits file dropped
-  its bar on bounds longer than one ``core_clk`` period, which had held the 10 ns bound to 0.889 ns), the ``scan_en`` tree's nets named apart, and the
-  clock report's goal of at most 1,200 hold cells.
+  rc1's routed SRAM paths, ``scan_en`` timed into chain 7 on ``apb_clk`` (sign-off reads it since the limits
+  file dropped its bar on bounds longer than one ``core_clk`` period, which had held the 10 ns bound to 0.889
+  ns), the ``scan_en`` tree's nets named apart, and the clock report's goal of at most 1,200 hold cells.
 - Goals in ``signoff/ntd.toml``: power at most 45.1 mW, at most 70,743 placed cells (70,028 and the 715
   spares), branches 100%, the others as in release 1.1.1.
 
