@@ -303,7 +303,9 @@ The runs are those of the runs table; Estimate against route and Release run rec
        empty ``build/``): the same, +18.2 ps at SS and +24.1 ps on this path; at global route with the tap
        search of item V7 patched outside the repository, run rtl11-tap (ee7c26b): from ``launch_slot[0]``
        into ``u_stage`` +15.2 ps, from ``next_slot`` +20.0 ps; run rtl12-tap (52f1f57): from ``launch_valid``
-       +17.5 ps, from ``select_launch_q`` +91.4 ps, from ``next_slot`` +15.1 ps, the block +10.7 ps
+       +17.5 ps, from ``select_launch_q`` +91.4 ps, from ``next_slot`` +15.1 ps, the block +10.7 ps; run rel12
+       (release 1.2, be15c0f): setup +16.0 ps at SS at sign-off, no path into ``u_stage`` among the five worst
+       (the fifth +24.2 ps)
    * - V5
      - The eco stage dropped the clock trees' non-default rule from 87 nets before testing whether anything
        had changed, so the final database carried no rule on any clock net.
@@ -344,7 +346,9 @@ The runs are those of the runs table; Estimate against route and Release run rec
        legalisation: 55.2 to 71.2 ps, the slabs under the window, which no hook-up of the search reaches from
        the die's corners (``runs/fix12.rst``); run rc1 on the routed layout: 60.1 to 71.1 ps, every SRAM path
        within the flow's margins, the paths allowing 45.1 to 112.9 ps; the window is derived again from them as
-       50 to 105 ps (NTD specification, section Clock tree) and the pending row closed
+       50 to 105 ps (NTD specification, section Clock tree) and the pending row closed; run rel12 (release 1.2):
+       SRAM leads 55.7 to 89.6 ps at FF on the final database, no hold cell on SRAM read data, detailed route
+       clean in seven passes and 78 min
    * - V8
      - Three branches were never reached by the design's own bench, so branch coverage read 99.18% (361 of
        364): an entry that moves from the second lane entry to the head with its age already saturated, one
@@ -364,7 +368,8 @@ The runs are those of the runs table; Estimate against route and Release run rec
        362 of 362 and lines 862 of 862 by the design's own bench, and ``make outputs_equal`` against
        ee7c26b with all 11 outputs equal at 1,059,041 edges; run seq-trial (the removal, stopped after the
        tree stage); run rtl12-grt (the tree stage stopped); runs int1 and int2 (``runs/tree12.rst``), the
-       new RTL through the tree of release 1.2 to global route
+       new RTL through the tree of release 1.2 to global route; run rel12 (release 1.2): lines and branches 100%
+       by the design's own bench
    * - V9
      - At a release the command counts the design's own bench alone, which leaves four drawn mutants and one
        control mutant alive: ``u_act0.we_q`` stuck at 1, ``u_gather.tile1_we`` stuck at 1 at the tile bank's
@@ -376,7 +381,8 @@ The runs are those of the runs table; Estimate against route and Release run rec
        them. The design and the draw stay as they are.
      - a scratch copy of the bench outside the repository, on release 1.1's mutated RTL, hashed every output
        at every ``core_clk`` and ``apb_clk`` edge of all twelve runs: equal with and without each of the five
-       (not a project check); the access bench catches the three that touch SRAM pins
+       (not a project check); the access bench catches the three that touch SRAM pins; run rel12's release bars
+       (release 1.2): the same five survive, 26 of 30 and 19 of 20; the reasons were not read again on 1.2's RTL
    * - V10
      - Release 1.1's registers arrived between 392.6 and 486.5 ps at SS, mean 447.6 ps, behind the builder's
        delay buffers at the register tree's root, which balanced it against the gated branches.
@@ -386,14 +392,16 @@ The runs are those of the runs table; Estimate against route and Release run rec
        (``flow/clock_plan.tcl``). The balancing raises only the leaves more than 45 ps under the latest.
      - run base: 460.4 ps mean at SS, 111.0 ps spread, 16 single-load cells ahead of a tenth of the registers;
        runs r111, int1 and int2: 315 to 326 ps mean, 81 to 82 ps spread, none ahead of a tenth of the registers
-       (``runs/tree12.rst``); not yet judged on a routed layout
+       (``runs/tree12.rst``); not yet judged on a routed layout; run rel12 (release 1.2): 299.7 ps mean and 61.0
+       ps spread at SS on the final database, none ahead of a tenth of the registers
    * - V11
      - The tree builder hangs registers on nets that also drive tree cells, and the eco stage moved the one that
        broke the clock slew limit as a special case.
      - minor
      - The tree stage moves every such register to the nearest leaf net of its clock, and the eco stage's
        special case is removed with its SPEF splicing.
-     - runs r111, int1 and int2: 1 to 3 registers moved, none left (clock report)
+     - runs r111, int1 and int2: 1 to 3 registers moved, none left (clock report); run rel12 (release 1.2): no
+       register on an upper tree net in the final database, clock slew 50.4 ps at TT
    * - V12
      - The eco stage timed its hold buffers without wire and read the SDC before the routed parasitics, so its
        last figures were not those of the database that it handed on (+7.0 ps at FF signed off against its aim
@@ -402,7 +410,8 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - The SDC is read again once the parasitics are loaded, in the eco and final stages as in the tree and
        global route stages, and the eco stage extracts its routed result again and reports it.
      - run rc1: the eco stage's last line read setup +20.7 ps and hold +5.5 ps, sign-off (run rc1n) +20.704 and
-       +5.475 ps
+       +5.475 ps; run rel12 (release 1.2): the eco stage's last line +16.0 ps and +9.0 ps, sign-off +15.951 and
+       +8.994 ps
    * - V13
      - The repair's log counts hold insertion steps, not cells, so release 1.1's 239 hold buffers stood for
        4,880 cells named ``hold*`` at global route.
@@ -410,7 +419,8 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - The clock report counts the cells in the database.
      - run base: 4,525 at the tree stage, 4,880 at global route; release 1.2's tree: about 2,200 and 2,300 to
        2,800 (``runs/tree12.rst``); the goal of 120 is replaced by at most 1,200 cells in the final database;
-       run fix12d-grt: 1,224 cells at global route (``runs/fix12.rst``)
+       run fix12d-grt: 1,224 cells at global route (``runs/fix12.rst``); run rel12 (release 1.2): 1,184 hold
+       cells in the final database (clock report), goal met
    * - V14
      - The tree stage's hold repair took 2,199 ``BUFx2`` cells on release 1.2's netlist (run int2), three
        quarters of them on the paths from the data input ports.
@@ -424,7 +434,8 @@ The runs are those of the runs table; Estimate against route and Release run rec
        the delay cells it added more functional hold cells than it saved on the ports.
      - runs fix12a to fix12e (``runs/fix12.rst``): 2,199 hold cells at the tree stage before, 1,100 in fix12e;
        1,153 at global route (fix12e-grt, and fix12f with the final flow); run rc1, before the fix: 2,346 in
-       the final database (open: the goal of 1,200 leaves 47 cells for the eco stage)
+       the final database; run rel12 (release 1.2):
+       1,100 at the tree stage, 1,153 at global route, 1,184 final, every one ``HB4xp67_ASAP7_75t_R``
    * - V15
      - The planned tree clocked ``u_gather.u_wave_gate`` 184 ps before the register that launches its enable,
        the worst path of run int2 at global route (+6.5 ps).
@@ -434,7 +445,8 @@ The runs are those of the runs table; Estimate against route and Release run rec
        Half of the path is one OR5 of ABC's that joins terms from opposite die edges (record Placed timing
        of the 1.2 netlist), which the clock cannot mend.
      - runs fix12b to fix12d: the enable -23.5 ps to -7.0 ps after the tree stage's repair; run fix12d-grt:
-       +19.4 ps at global route, the block +15.4 ps, no gate enable among the worst 20 paths
+       +19.4 ps at global route, the block +15.4 ps, no gate enable among the worst 20 paths; run rel12 (release
+       1.2): the enable is sign-off's worst path at SS, +16.0 ps, above the goal of 10
    * - V16
      - In the mode ``scan_enable`` the ``SE`` pins of chain 7's 65 ``apb_clk`` flops were held by case analysis,
        so the change of ``scan_en`` into them was not timed.
@@ -448,7 +460,9 @@ The runs are those of the runs table; Estimate against route and Release run rec
      - on run int2's global route with estimated parasitics: setup +8,900.8 ps at SS, hold +139.6 ps at FF over
        the 65 paths; on run rc1's routed layout (``make chain7_report``): setup +8,947.6 ps at SS, hold +175.7 ps
        at SS and +110.6 ps at FF; sign-off with false paths: ``constrained`` failed, with the 10 ns bound:
-       ``sdc`` failed (``runs/fix12.rst``)
+       ``sdc`` failed (``runs/fix12.rst``); the limits file, not the command, held the 10 ns bound to 0.889 ns,
+       and has dropped that bar; run rel12 (release 1.2): ``sdc`` 30 of 30 and ``constrained`` 26 of 26 with the
+       10 ns bound, sign-off timing the 65 paths itself (``make chain7_report`` is gone)
    * - V17
      - The ``scan_en`` tree named each buffer's output net after the buffer, so the netlist written from the
        database declared 606 nets and instances of one name.
@@ -457,7 +471,8 @@ The runs are those of the runs table; Estimate against route and Release run rec
        SIGNOFF FAIL). The nets take their own names (8bd0b60), and ``make flow_checks`` fails on any net named
        after an instance, which CI runs on every placement.
      - run rc1n, rc1's layout with the nets renamed: every check passed but ``record``; ``make
-       flow_checks_fails`` fails on a copy with one net renamed after its driver
+       flow_checks_fails`` fails on a copy with one net renamed after its driver; run rel12 (release 1.2):
+       SIGNOFF PASS, with ``parasitics`` 3 of 3 and every check that reads the netlist passing
 
 A second queued wave at a gather start
 --------------------------------------

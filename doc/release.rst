@@ -3,11 +3,11 @@ NTD releases
 
 A release is a commit from which a clean-checkout ``make signoff``, with ``build/`` linked to an empty folder
 and eight threads, ends SIGNOFF PASS, or SIGNOFF OPEN with every open item in the pending list and in its
-section below. Release 1.1.1 (commit ee7c26b) is the current one; release 1.1 (7057783) and release 1.0
-(a8a5766) are kept, and release 1.2 is in work. To build one, check out its commit, link ``build/`` and run
+section below. Release 1.2 (commit be15c0f) is the current one; release 1.1.1 (ee7c26b), release 1.1
+(7057783) and release 1.0 (a8a5766) are kept. To build one, check out its commit, link ``build/`` and run
 ``make signoff``::
 
-   git checkout ee7c26b        # release 1.1.1; 7057783 for 1.1, a8a5766 for 1.0
+   git checkout be15c0f        # release 1.2; ee7c26b for 1.1.1, 7057783 for 1.1, a8a5766 for 1.0
    ln -s /var/cache/ntd-build build
    make signoff
 
@@ -399,16 +399,62 @@ Open
   the fix of V7.
 - Release 1.1's other open items stand unchanged (section Release 1.1, Open).
 
-Release 1.2 (in work)
----------------------
+Release 1.2
+-----------
 
-Release 1.2 is to take a netlist change through the tree stage, carry spare cells for metal-only fixes, time
-``scan_en``'s change and close design review items V4, V7 and V8. It has no commit yet. The first full build of
-its candidate (run rc1, bc09950) ended SIGNOFF FAIL on one cause, the ``scan_en`` tree's nets named after their
-buffers (design review V17); the same layout with those nets renamed (run rc1n) passed every check and goal but
-the figure record (``runs/rc1.rst``). The fixes since then (design review V7, V13 to V17; ``runs/fix12.rst``)
-have been run to global route only, so release 1.2 still has no verdict and no release bars. What stands on
-``main``:
+Release 1.2 of the NTD block is commit be15c0f. Its build is run rel12 (``runs/rel12.rst``): ``make signoff`` in
+a clean clone of that commit, ``build/`` linked to an empty folder under /var/cache, eight threads, 193 minutes.
+It takes a netlist change through the tree stage, carries spare cells for metal-only fixes, times
+``scan_en``'s change, and closes design review items V4, V7, V8 and V10 to V17. The first full build of its
+candidate (run rc1, bc09950) ended SIGNOFF FAIL on one cause, the ``scan_en`` tree's nets named after their
+buffers (design review V17); the fixes after it are in ``runs/fix12.rst``. be15c0f differs from f3bd393, the
+last commit of those fixes, only in the locked limits, the pending list and the removal of ``make
+chain7_report``, so rel12 is the first full build of that flow.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` of rel12, with ``signoff/pending`` empty::
+
+   SIGNOFF PASS ntd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``signoff lock`` from the working checkout gave LOCK PASS. Every goal of ``signoff/ntd.toml`` passed: setup
++16.0 ps at SS (goal 10), hold +9.0 ps at FF and +17.0 ps at SS (goal 5), power 44.77 mW (at most 45.1), 65,523
+placed cells (at most 70,743), lines and branches 100%, mutants 90.0% and control mutants 100% with the access
+bench. Detailed route ended with no violation after seven passes (goal ten), and the eco stage's last line was
+within 0.05 ps of sign-off's setup and hold. The clock report on the final database met every goal: register
+insertion 299.7 ps mean and 61.0 ps spread at SS, SRAM leads 55.7 to 89.6 ps at FF (window 50 to 105), 1,184
+hold cells (at most 1,200), none on SRAM read data. The own checks passed, each with its failing twin: eight
+chains shift their full length, no control output is unknown after both resets, SLVT is 0.9% of the cells, the
+scan-inserted netlist fills 45.4% of the core, and the hand-off views read back in 11 checks. The bench's
+figures: a wave takes 3,168 cycles, the turnaround 5 cycles, the pass-through exactly 2.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/ntd.toml --release`` on rel12's build, once::
+
+   SIGNOFF FAIL ntd (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
+The two failed items are goals, both counted at a release by the design's own bench alone::
+
+   fail mutants_percent: 86.667 (at least 90)
+   fail control_mutants_percent: 95 (at least 100)
+
+Every other check passed, ``mutants`` among them (the locked bars of 85% and 70%), and ``record`` passed 18 of
+18 against ``runs/signoff.csv`` as written by the release build. The command set 18 drawn mutants aside by its
+rule and redrew them. The survivors are drawn mutant 8 (``u_act0.we_q`` stuck at 1), 12 (``~req`` stuck at 1
+in ``u_apb.start``), 16 (``u_gather.tile1_we`` stuck at 1 at ``u_tile1``'s ``we_in``) and 29 (the reset value
+of ``u_seq.abort_seen_q`` inverted), and control mutant 99 (``~request_slab_q`` stuck at 1 in
+``u_seq.slab0_ce``). They are the survivors of release 1.1.1 whose reasons stand in section Release 1.1.1,
+Mutants that the bench cannot catch, and design review V9. Those reasons, and the scratch hashing of every
+output behind them, were made on release 1.1's RTL; release 1.2's RTL changes ``ntd_seq`` and ``ntd_gather``
+elsewhere, and neither was repeated on it, so for release 1.2 they are reasoned from 1.1's reading, not
+checked. The access bench, which a release does not count, catches the SRAM ones. The design, the draw and the
+goals of 90% and 100% stay as they are; the release bars stay failed on them.
+
+Contents
+~~~~~~~~
 
 - RTL: the unreachable gather-start branch of ``ntd_seq`` is removed under a k-induction proof (``make
   prove_seq``, which fails on a broken copy with ``make prove_seq_fails``), and the ``launch_slot`` compare moves
@@ -428,4 +474,7 @@ have been run to global route only, so release 1.2 still has no verdict and no r
 - Goals in ``signoff/ntd.toml``: power at most 45.1 mW, at most 70,743 placed cells (70,028 and the 715
   spares), branches 100%, the others as in release 1.1.1.
 
-Open: the items of the README's section Open, release 1.2.
+Open
+~~~~
+
+The items of the README's section Open, release 1.2.

@@ -1,5 +1,5 @@
 Tree stage of release 1.2: hold, clock-gate enables, SRAM leads and ``scan_en``
-==============================================================================
+===============================================================================
 
 Run int2 (record Clock tree of release 1.2) took release 1.2's netlist through the new tree to global route with
 four misses: setup +6.5 ps at global route on a clock-gate enable, 2,295 hold cells, three SRAM leads under their

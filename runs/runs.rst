@@ -949,6 +949,50 @@ the worst hold slack, DRC the router's violations at the end of detailed routing
      - 0
      - 0
      - 44.80 mW, 66,689 placed cells, 2,346 hold cells; every goal met
+   * - corr12
+     - 12-23 04:25
+     - be15c0f's correlation scripts (working tree, in 907e01b)
+     - 3
+     - rc1's global route against rc1n's final layout and sign-off SPEF
+     - not run
+     - not run
+     - -2.26 ps worst error (FF)
+     - not run
+     - not run
+     - slew of every pin: routed FF worst 248.9 ps, none over 250, which had left the old list empty
+   * - tree4
+     - 12-23 05:50
+     - be15c0f and bea80f3's helpers, four threads
+     - 3
+     - tree stage from rel12's placed database, twice
+     - -12.2 (tree stage)
+     - not run
+     - not run
+     - not run
+     - not run
+     - the three databases equal byte for byte before and after the shared helpers; 30 bytes differ from rel12's eight-thread tree
+   * - rel12
+     - 12-23 07:13
+     - clean clone of be15c0f, ``build/`` empty
+     - 3
+     - sign-off: SIGNOFF PASS, 29 passed
+     - +16.0 (sign-off, SS)
+     - 0
+     - +9.0 ps (FF)
+     - 0
+     - 0
+     - release 1.2; 44.77 mW, 65,523 placed cells, 1,184 hold cells; every goal met; 7 route passes, 78 min; 193 min in all
+   * - rel12-release
+     - 12-23 07:36
+     - rel12's build, ``signoff run --release``
+     - 3
+     - SIGNOFF FAIL on goals alone, 29 passed
+     - +16.0 (sign-off, SS)
+     - 0
+     - +9.0 ps (FF)
+     - 0
+     - 0
+     - the release bars, once: mutants 86.7% and control 95% by the design's own bench alone (goals 90, 100)
 
 Records
 -------
@@ -983,8 +1027,8 @@ r11c to rel11b3     ``release11.rst``, the global route of the gated tree: the c
                     where detailed route spends its tail (drtdiag)
 rel11c to           ``release11.rst``, sections Run rel11c and Release 1.1 against release 1.0: the release run,
 pinmap-cmp          its release bars, the pin map compared with release 1.0's; ``power_release11.txt``;
-                    ``signoff.csv`` (release 1.1's record; release 1.0's is ``signoff_release10.csv``);
-                    ``layout.png`` (``make picture`` in rel11c; release 1.0's is ``layout_release10.png``);
+                    ``signoff_release11.csv`` (release 1.1's record; release 1.0's is ``signoff_release10.csv``);
+                    ``layout_release11.png`` (``make picture`` in rel11c; release 1.0's is ``layout_release10.png``);
                     ``release11_reports.txt``, excerpts of its reports
 seq-trial to        ``release111.rst``: the bench of release 1.1.1, the removal of the unreachable branch and
 rel111              its trial, the run of record (its picture and report excerpts are rel11c's, which it repeats)
@@ -999,7 +1043,14 @@ base to r111        ``tree12.rst``: the causes in release 1.1's tree stage, the 
 fix12a to r111c     ``fix12.rst``: hold cells by class and the delay cells, clock-gate enables, SRAM leads and their
                     window, ``scan_en`` into chain 7, global route on both netlists; ``placed12.rst`` and
                     ``placed12_paths.txt``, the 1.2 netlist's placed timing; ``fix12_reports.txt``
-rc1, rc1n           ``rc1.rst``: the first full build of release 1.2's candidate, its verdict and its cause, the
-                    eco stage against sign-off, by class against release 1.1 (``power_rc1.txt``); its picture
-                    ``layout_rc1.png`` (``make picture`` in rc1); ``rc1_reports.txt``
+rc1, rc1n, corr12   ``rc1.rst``: the first full build of release 1.2's candidate, its verdict and its cause, the
+                    eco stage against sign-off, by class against release 1.1 (``power_rc1.txt``), and the slew
+                    against the route (corr12); its picture ``layout_rc1.png`` (``make picture`` in rc1);
+                    ``rc1_reports.txt``
+tree4, rel12,       ``rel12.rst``: the release build of release 1.2, its verdict, route, eco stage against sign-off,
+rel12-release       clock report, hold cells by class and by stage, by class against rc1n
+                    (``power_release12.txt``); ``signoff.csv`` (release 1.2's record; 1.1's is
+                    ``signoff_release11.csv``); ``layout.png`` (``make picture`` in rel12; release 1.1's is
+                    ``layout_release11.png``); ``rel12_reports.txt``; the release bars in the release notes;
+                    tree4 in the README's section Open, release 1.2 and in commit bea80f3
 =================== ==========================================================================================
