@@ -16,14 +16,6 @@ source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-proc balance_arrival {pin} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $times core_clk slow]} {
-    return {}
-  }
-  return [sta::time_sta_ui [dict get $times core_clk slow]]
-}
-
 proc balance_clock_input {inst} {
   foreach name {A CLK} {
     set iterm [$inst findITerm $name]
@@ -41,11 +33,11 @@ proc balance_tree {block} {
   set branch_count {}
   foreach pin [sta::all_registers -clock_pins] {
     set name [get_full_name [$pin instance]]
-    set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+    set inst [tree_db_inst $block $name]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
       continue
     }
-    set arrival [balance_arrival $pin]
+    set arrival [tree_pin_arrival $pin slow]
     if {$arrival eq ""} {
       continue
     }

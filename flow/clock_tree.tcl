@@ -1,11 +1,32 @@
-proc tree_arrival {iterm corner} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set pin [get_pins $name]
+# The clock arrival at a timer pin at one corner (slow or fast), in ps, on
+# the given clock, or with clock "" on the first clock that reaches the pin;
+# "" where none does.
+proc tree_pin_arrival {pin corner {clock core_clk}} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $times core_clk $corner]} {
+  if {$clock eq ""} {
+    foreach name [dict keys $times] {
+      if {[dict exists $times $name $corner]} {
+        return [sta::time_sta_ui [dict get $times $name $corner]]
+      }
+    }
     return ""
   }
-  return [sta::time_sta_ui [dict get $times core_clk $corner]]
+  if {![dict exists $times $clock $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+# the same at a database pin, on core_clk
+proc tree_arrival {iterm corner} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [tree_pin_arrival [get_pins $name] $corner]
+}
+
+# The database instance of a timer name: the database escapes the brackets
+# that the timer's names leave bare.
+proc tree_db_inst {block name} {
+  return [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
 }
 
 proc tree_is_gate {inst} {

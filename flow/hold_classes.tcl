@@ -21,6 +21,7 @@
 # port), port_out (an output port).
 set_thread_count $::env(THREADS)
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_tree.tcl
 set margin 10.0
 set reports $::env(REPORTS)
 
@@ -51,18 +52,13 @@ proc inst_of {name} {
   return [join [lrange $parts 0 end-1] "/"]
 }
 
-# the database escapes the brackets that the timer's names leave bare
-proc db_inst {block name} {
-  return [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
-}
-
 proc is_macro {block name} {
-  set inst [db_inst $block $name]
+  set inst [tree_db_inst $block $name]
   return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
 }
 
 proc clock_net {block inst_name} {
-  set inst [db_inst $block $inst_name]
+  set inst [tree_db_inst $block $inst_name]
   foreach pin {CLK clk} {
     set iterm [$inst findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
@@ -88,7 +84,7 @@ proc path_class {block start end} {
     return sram_in
   }
   set pin [lindex [split $end "/"] end]
-  set master [[[db_inst $block $end_inst] getMaster] getName]
+  set master [[[tree_db_inst $block $end_inst] getMaster] getName]
   if {[string match "ICG*" $master]} {
     return gate_enable
   }
@@ -101,18 +97,8 @@ proc path_class {block start end} {
   return functional
 }
 
-proc fast_arrival {pin} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  foreach clock [dict keys $times] {
-    if {[dict exists $times $clock fast]} {
-      return [sta::time_sta_ui [dict get $times $clock fast]]
-    }
-  }
-  return ""
-}
-
 proc clock_pin_of {block inst_name} {
-  set inst [db_inst $block $inst_name]
+  set inst [tree_db_inst $block $inst_name]
   foreach name {CLK clk} {
     if {[$inst findITerm $name] ne "NULL"} {
       return [get_pins "$inst_name/$name"]
@@ -162,14 +148,14 @@ foreach path $paths {
   set arrival [get_property [lindex $points end] arrival]
   set start_inst [inst_of $start]
   if {$start_inst eq ""} {
-    set launch [fast_arrival $reference]
+    set launch [tree_pin_arrival $reference fast ""]
   } else {
-    set launch [fast_arrival [clock_pin_of $block $start_inst]]
+    set launch [tree_pin_arrival [clock_pin_of $block $start_inst] fast ""]
   }
   set capture ""
   set capture_pin [get_property $path endpoint_clock_pin]
   if {$capture_pin ne "" && $capture_pin ne "NULL"} {
-    set capture [fast_arrival $capture_pin]
+    set capture [tree_pin_arrival $capture_pin fast ""]
   }
   if {$capture ne "" && $launch ne ""} {
     dict lappend skew $class [expr {$capture - $launch}]
