@@ -7,15 +7,14 @@ builds what the chip reads: the GDS, the LEF abstract, Liberty at SS, TT and FF,
 SPEF and the SDC of the modes ``func``, ``shift`` and ``scan_enable``. The ports, registers and transfer rules are specified in
 NTD interface, and the design in NTD specification.
 
-The block's current release is 1.1.1, commit ee7c26b (NTD releases, section Release 1.1.1). It is release
-1.1's layout and RTL with a bench that reaches every reachable branch, and its run rel111 built the same final
-database as release 1.1's run rel11c, so the figures of rel11c below hold for it. Release 1.1, commit 7057783,
-ended SIGNOFF OPEN on one goal of the project's own, branch coverage. Release 1.0, commit a8a5766, is signed
-off with SIGNOFF PASS (section Release 1.0 there). All three have the same ports, pin map, outline, macros,
-clocks, modes and locked limits. Each measured figure below names the run that produced
-it and stands in a table of its section: run rel11c is release 1.1's (Release 1.1 run, section Run rel11c) and
-run release is release 1.0's (Release run). Section Release 1.1 against release 1.0 lists the figures that
-changed. The runs are listed in Runs.
+The block's current release is 1.2, commit be15c0f (NTD releases, section Release 1.2), signed off with
+SIGNOFF PASS on its run rel12 (Release 1.2 run). Release 1.1.1 (ee7c26b), release 1.1 (7057783) and release
+1.0 (a8a5766) are kept. All of them have the same ports, pin map, outline, macros, clocks and port budgets;
+release 1.2 adds the sign-off mode ``scan_enable`` and 715 spare cells. Each measured figure below names the run
+that produced it and stands in a table of its section: run rel12 is release 1.2's, run rel11c release 1.1's
+(Release 1.1 run, section Run rel11c) and run release release 1.0's (Release run). Sections Release 1.2
+against release 1.1 and Release 1.1 against release 1.0 list the figures that changed. The runs are listed in
+Runs.
 
 Outline
 -------
@@ -188,19 +187,20 @@ bump pads to the cells, so what the block leaves of the 3% is the share of the c
      - Run
    * - Lattice offset from the die's corner, and the farthest core point from a bump
      - (48, 48) um, 33.9 um
-     - rel11c, release
+     - rel12, rel11c, release
    * - Feed points of each net
      - 63
-     - rel11c, release
+     - rel12, rel11c, release
    * - Static drop, worst net
-     - 1.28% of the supply (8.94 mV, ``VSS``; ``VDD`` 1.23%), at ``u_slab0``
-     - rel11c
+     - 1.28% of the supply (8.97 mV, ``VSS``; ``VDD`` 1.23%, 8.62 mV), at ``u_slab0`` (release 1.1: 1.28%,
+       8.94 mV)
+     - rel12, rel11c
    * - Share of the 3% limit that the block takes
      - 43% (1.28% of 3%)
-     - rel11c
+     - rel12
    * - Left to the chip
      - 1.72% of the supply
-     - rel11c
+     - rel12
    * - Static drop in release 1.0, worst net
      - 1.35% of the supply (9.45 mV)
      - release
@@ -250,11 +250,9 @@ that is early. No register hangs on a net that also drives tree cells. Each SRAM
 one or two buffers of its own from a trunk tap, chosen and sized so that the pin leads the registers' mean by
 about 60 to 72 ps at FF, inside the window of 50 to 105 ps that the macros' paths allow (NTD specification,
 section Clock tree). Hold into the macros is met without delay cells, and the read data leaving them keeps
-about 130 ps of hold margin, so it takes no hold buffer. On run rc1's routed layout the leads were 60.1 to
-71.1 ps at FF. On release 1.2's netlist at the tree stage (run int2,
-estimated parasitics) the registers arrive at about 315 ps mean at SS within a spread of 81 ps; release 1.1's
-tree gave 447.6 ps mean on the routed layout. Release 1.1's figures below stand until release 1.2 is routed.
-``apb_clk`` has a small tree in the south-east.
+about 130 ps of hold margin, so it takes no hold buffer. On release 1.2's routed layout (run rel12) the leads
+are 55.7 to 89.6 ps at FF and the registers arrive at 299.7 ps mean at SS within a spread of 61.0 ps; release
+1.1's tree gave 447.6 ps mean. ``apb_clk`` has a small tree in the south-east.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +263,12 @@ tree gave 447.6 ps mean on the routed layout. Release 1.1's figures below stand 
      - FF
      - Limit
      - Run
-   * - ``core_clk`` insertion at its 9,291 registers, minimum, mean and maximum
+   * - ``core_clk`` insertion at its 9,292 registers, minimum, mean and maximum
+     - 271.8, 299.7, 332.8 ps
+     - 156.6, 180.0, 205.5 ps
+     -
+     - rel12
+   * - the same in release 1.1, at 9,291 registers
      - 392.6, 447.6, 486.5 ps
      - 226.5, 261.6, 297.1 ps
      -
@@ -276,26 +279,31 @@ tree gave 447.6 ps mean on the routed layout. Release 1.1's figures below stand 
      -
      - release
    * - ``apb_clk`` insertion at its 66 registers, minimum, mean and maximum
-     - 82.2, 84.5, 96.7 ps
-     - 49.4, 51.1, 57.3 ps
+     - 81.5, 83.7, 96.0 ps
+     - 48.5, 50.2, 56.4 ps
      -
-     - rel11c
+     - rel12
    * - Port registers of each interface, largest distance from the mean arrival of their clock's registers
-     - 38.9 ps (latent)
-     - 26.5 ps (latent)
+     - 26.5 ps (result)
+     - 17.2 ps (latent)
      - 44.45 ps (5% of the period, the sign-off bar)
-     - rel11c
+     - rel12
    * - Skew within the port registers of one interface
-     - 10.5 to 70.7 ps
-     - 4.9 to 46.2 ps
+     - 19.7 to 32.7 ps
+     - 11.7 to 30.5 ps
      -
-     - rel11c
+     - rel12
    * - SRAM clock pins, arrival
-     - 194.4 to 215.0 ps
-     - 111.2 to 130.7 ps
+     - 152.8 to 204.2 ps
+     - 90.4 to 124.3 ps
      -
-     - rel11c
+     - rel12
    * - SRAM clock pins, lead over the mean arrival of the ``core_clk`` registers
+     - 95.4 to 146.9 ps
+     - 55.7 to 89.6 ps
+     - 50 to 105 ps at FF
+     - rel12
+   * - the same in release 1.1
      - 232.6 to 253.2 ps
      - 130.9 to 150.4 ps
      - about 170 ps
@@ -307,8 +315,10 @@ tree gave 447.6 ps mean on the routed layout. Release 1.1's figures below stand 
      - release
 
 The figures are ``make clock_report`` on the final layout with extracted parasitics
-(``build/ntd/final/reports/clock.rpt``). The latent group's skew of 70.7 ps at SS lies within its own 1,272 registers; the bar is on the
-distance from the mean, which is 38.9 ps.
+(``build/ntd/final/reports/clock.rpt``). The latent group's skew of 32.7 ps at SS lies within its own 1,272
+registers; the bar is on the distance from the mean, which sign-off reads as 26.5 ps in the mode ``func``
+(``res_data[13]``). In the mode ``scan_enable`` every scan flip-flop takes ``scan_en`` and counts as a port
+register, and sign-off reads 33.2 ps there against that mode's bar of 500 ps.
 
 Reference of the port budgets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -536,11 +546,12 @@ turns back. The tree stage moves the clock gates, which stretches some leaves. T
      - Value
      - Run
    * - Flip-flops in each chain
-     - 1,170 in chains 0 to 3, 1,169 in chains 4 to 7 (release 1.0: 1,170 in each)
-     - rel11c
+     - 1,170 in chains 0 to 4, 1,169 in chains 5 to 7, chain 7's first 65 on ``apb_clk`` (release 1.1: 1,170
+       in chains 0 to 3; release 1.0: 1,170 in each)
+     - rel12, rel11c
    * - Scan shift simulation of the final netlist through the eight chains
      - passed
-     - rel11c, release
+     - rel12, rel11c, release
    * - ``scan_en`` buffers between the port and each load, with the port buffer
      - 7 for every one of the 9,419 loads (release 1.1: 2 to 41)
      - scan-en, scan-base
@@ -553,9 +564,13 @@ turns back. The tree stage moves the clock gates, which stretches some leaves. T
    * - Hold from ``scan_en`` in ``scan_enable`` at SS and FF, global route
      - +122.9 and +55.9 ps (release 1.1: +53.8 and +17.2 ps)
      - scan-en, scan-base
+   * - Sign-off in the mode ``scan_enable``, every path, routed and extracted
+     - setup +735.8 ps at SS, hold +17.0 ps at SS and +9.0 ps at FF; ``sdc`` and ``constrained`` pass with
+       the 10 ns bound on the cross references
+     - rel12
 
-The figures before routing are the flow's estimates. Sign-off's own timing of the mode needs the routed
-layout. The transition at the tree stage and after comes from the clock gates, which that stage moves by up to
+The figures before routing are the flow's estimates; the sign-off row is the worst over every path of the
+mode, of which the paths from ``scan_en`` are a part. The transition at the tree stage and after comes from the clock gates, which that stage moves by up to
 about 120 um (``u_gather.u_rotate_gate``) while their ``SE`` pins stay on the leaves that placement gave them.
 
 Spare cells
@@ -680,24 +695,78 @@ themselves.
      - Value
      - Run
    * - Power of the block in the workload (estimate)
-     - 45.1 mW (release 1.0: 57.4 mW)
-     - rel11c, release
+     - 44.8 mW (release 1.1: 45.1 mW; release 1.0: 57.4 mW)
+     - rel12, rel11c, release
    * - of which internal, switching and leakage, without the 12.4 mW stated for the SRAMs
-     - 26.8, 5.0 and 0.9 mW (release 1.0: 36.7, 7.3 and 0.9 mW)
-     - rel11c, release
+     - 26.6, 4.9 and 0.9 mW (release 1.1: 26.8, 5.0 and 0.9 mW; release 1.0: 36.7, 7.3 and 0.9 mW)
+     - rel12, rel11c, release
    * - of which the SRAM macros (the 12.4 mW stated among them), the clock network, sequential and
        combinational cells (repair buffers among them)
-     - 31.4, 3.7, 4.8 and 5.2 mW (release 1.0: 31.4, 10.3, 10.1 and 5.6 mW)
-     - rel11c, release
+     - 31.4, 3.4, 4.8 and 5.1 mW (release 1.1: 31.4, 3.7, 4.8 and 5.2 mW; release 1.0: 31.4, 10.3, 10.1 and
+       5.6 mW)
+     - rel12, rel11c, release
    * - Energy of the workload run (31.1 us)
-     - 1,403 nJ (release 1.0: 1,786 nJ)
-     - rel11c, release
+     - 1,394 nJ (release 1.1: 1,403 nJ; release 1.0: 1,786 nJ)
+     - rel12, rel11c, release
    * - Wave time in the workload
      - 3,168 cycles
-     - rel11c, release
+     - rel12, rel11c, release
 
-The power by class, measured the same way for both releases (``make power_classes``), is in Release 1.1 run,
-section Release 1.1 against release 1.0.
+The power by class, measured the same way for each release (``make power_classes``), is in Release 1.2 run,
+section By class against rc1n, in Run rc1, section By class against release 1.1, and in
+Release 1.1 run, section Release 1.1 against release 1.0.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 changes no pin, outline, macro, clock or port budget. It adds the sign-off mode ``scan_enable``
+(section Test), 715 spare cells (section Spare cells) and a planned top of the clock tree (section Clock tree).
+What the top level sees change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - release 1.1
+     - release 1.2
+     - Run
+   * - Power in the workload (estimate, with 12.4 mW stated for the SRAMs)
+     - 45.1 mW
+     - 44.8 mW
+     - rel11c, rel12
+   * - Mean clock arrival of ``core_clk`` at the registers, SS and FF
+     - 447.6 and 261.6 ps
+     - 299.7 and 180.0 ps
+     - rel11c, rel12
+   * - Port registers against the mean arrival, SS, ``func`` (bar 44.45 ps)
+     - 38.9 ps (latent group)
+     - 26.5 ps (result group)
+     - rel11c, rel12
+   * - SRAM clock pins ahead of the register mean, FF
+     - 130.9 to 150.4 ps
+     - 55.7 to 89.6 ps
+     - rel11c, rel12
+   * - Worst setup slack at SS, func
+     - +18.2 ps
+     - +16.0 ps
+     - rel11c, rel12
+   * - Worst hold slack at SS and FF
+     - +7.8 and +7.0 ps
+     - +17.0 and +9.0 ps
+     - rel11c, rel12
+   * - Placed cells
+     - 70,028
+     - 65,523 (715 spares among them)
+     - rel11c, rel12
+   * - Static IR drop, bumps at 50 um
+     - 1.28%
+     - 1.28%
+     - rel11c, rel12
+
+The shorter insertion comes from the planned top of the tree, which takes out the tree builder's delay
+buffers. The port budgets count from the mean arrival at each corner (section Reference of the port budgets),
+so a top level that balances its clock against the block's latency takes release 1.2's views.
 
 Release 1.1 against release 1.0
 -------------------------------
@@ -758,8 +827,8 @@ release 1.1's views, not release 1.0's.
 Known limits and open items
 ---------------------------
 
-Release 1.1's sign-off ended SIGNOFF OPEN: every check passed but the goals, where one goal of the project's
-own, branch coverage, stays open. The figures that leave little room, and the open items, are:
+Release 1.2's sign-off ended SIGNOFF PASS with every goal met; its release bars failed on the two mutant goals
+alone. The figures that leave little room, and the open items, are:
 
 .. list-table::
    :header-rows: 1
@@ -769,34 +838,35 @@ own, branch coverage, stays open. The figures that leave little room, and the op
      - Figure
      - Run
    * - Sign-off verdict on the final layout
-     - SIGNOFF OPEN: branch coverage 99.18% against the project's goal of 99.2%, in the pending list (NTD
-       releases, section Release 1.1)
-     - rel11c
+     - SIGNOFF PASS, pending list empty (NTD releases, section Release 1.2)
+     - rel12
    * - Worst setup slack at SS, func
-     - +18.2 ps, ``u_core_reset.stage2_q`` to ``lat_ready[0]``; the worst internal path +24.1 ps, from
-       ``launch_slot[0]`` into ``u_stage``
-     - rel11c
-   * - Worst hold slack, both modes
-     - +7.0 ps at FF, +7.8 ps at SS
-     - rel11c
+     - +16.0 ps, ``cfg_abort`` to the enable of ``u_gather.u_wave_gate``; then +20.1 ps, from
+       ``u_gather.rotate_selects_q[75]`` to ``tile_wdata[252]``
+     - rel12
+   * - Worst hold slack, every mode
+     - +9.0 ps at FF, +17.0 ps at SS
+     - rel12
    * - Worst slew against Liberty's 320 ps
-     - 303.8 ps at SS, 274.6 ps at FF
-     - rel11c
+     - 301.6 ps at SS, 253.8 ps at FF
+     - rel12
    * - Clock slew at the register pins against 60 ps, TT
-     - 52.6 ps
-     - rel11c
+     - 50.4 ps (``first_word_slab``)
+     - rel12
    * - Port registers against the mean arrival, bar 44.45 ps
-     - 38.9 ps (latent group, SS)
-     - rel11c
+     - 26.5 ps (``res_data[13]``, SS)
+     - rel12
    * - SRAM clock lead over the register mean
-     - 131 to 150 ps at FF, against the tree stage's target of 72 ps: the tap search missed the register
-       tree behind the tree builder's delay buffers (section Clock tree)
-     - rel11c
+     - 55.7 to 89.6 ps at FF, inside the window of 50 to 105 ps (section Clock tree)
+     - rel12
+   * - Hold cells in the final database
+     - 1,184 against the flow's goal of 1,200; 593 of them on input-port paths
+     - rel12
    * - Mutants caught
-     - 28 of 30 with the access bench; 26 of 30 (86.7%) by the design's own bench alone, which a release
-       counts: the locked bar of 85% is met, the project's goal of 90% is not (NTD releases, section Release
-       1.1)
-     - rel11c, rel11c-release
+     - 27 of 30 with the access bench; 26 of 30 (86.7%) and 19 of 20 control mutants by the design's own bench
+       alone, which a release counts: the locked bars of 85% and 70% are met, the project's goals of 90% and
+       100% are not (NTD releases, section Release 1.2)
+     - rel12, rel12-release
    * - Release 1.0's release bars
      - 25 of 30 (83.3%) by the design's own bench alone, bar 85% (NTD releases, section Release bars)
      - release, mut-own

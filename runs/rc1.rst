@@ -31,6 +31,11 @@ through ``signoff run signoff/ntd.toml`` from a clone of bc09950, without ``--re
 
    SIGNOFF FAIL ntd (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
 
+Note on the figures below: 37.8 ps is report.json's ``port_skew_ns``, which is the mode ``scan_enable``'s figure, where
+all 9,292 scan flops count as port registers against a bar of 500 ps; in the mode ``func``, against 44.45 ps,
+rc1n's port registers lie within 27.0 ps of the mean at SS (sign-off's ``clocks`` item). The rows that
+name 37.8 ps read the same way.
+
 Every check passed, the 14 goals among them, but ``record``, which compares the figures with
 ``runs/signoff.csv``, still release 1.1's, and which ``make signoff``'s ``--record`` rewrites. The own checks
 ``scan_shift`` and ``scan_shift_fails`` passed on rc1n's database (8 chains shifted their full length). So
@@ -54,7 +59,7 @@ branches, lines                     100%, 100%        100% of branches
 mutants, control mutants            93.3%, 100%       (locked bars 85%, 70%)
 router violations                   0                 0 within 10 iterations
 clock slew at TT                    53.1 ps           at most 60 ps
-port registers from the mean        37.8 ps           at most 44.45 ps
+port registers from the mean        37.8 ps (note)    at most 44.45 ps
 static IR drop                      1.28%             at most 3%
 hold cells in the database          2,346             at most 1,200 (missed)
 =================================== ================= ==========================

@@ -1,14 +1,14 @@
-Run rel12: the release build of release 1.2
-============================================
+Release 1.2 run
+===============
 
-Run rel12 is ``make signoff`` in a clean clone of ``main`` at be15c0f, with ``build/`` linked to an empty folder
-under /var/cache and eight threads, started at 04:00 UTC on 2026-12-23 and ended at 07:13 (193 min). Beside it
-ran only scripts outside the flow at four threads or fewer (the correlation on rc1, the hold classes, and two
-runs of the tree stage at four threads from its placed database, which compared the shared helpers of
-``flow/clock_tree.tcl`` before and after and wrote nothing into its build). No second detailed route or
-sign-off ran beside it. be15c0f changed no flow stage's inputs against f3bd393 (only the locked limits, the
-pending list and the removal of ``make chain7_report``), so this is the first full build of f3bd393's flow. Its
-tree database and global-route database equal run fix12f's byte for byte.
+Run rel12, the release build of release 1.2, is ``make signoff`` in a clean clone of ``main`` at be15c0f, with
+``build/`` linked to an empty folder under /var/cache and eight threads, started at 04:00 UTC on 2026-12-23 and
+ended at 07:13 (193 min). Beside it ran only scripts outside the flow at four threads or fewer (the correlation on
+rc1, the hold classes, and two runs of the tree stage at four threads from its placed database, which compared the
+shared helpers of ``flow/clock_tree.tcl`` before and after and wrote nothing into its build). No second detailed
+route or sign-off ran beside it. be15c0f changed no flow stage's inputs against f3bd393 (only the locked limits,
+the pending list and the removal of ``make chain7_report``), so this is the first full build of f3bd393's flow.
+Its tree database and global-route database equal run fix12f's byte for byte.
 
 Verdict
 -------
@@ -41,12 +41,15 @@ branches, lines                     100%, 100%        100% of branches
 mutants, control mutants            90.0%, 100%       at least 90%, 100%
 router violations                   0                 0 within 10 iterations
 clock slew at TT                    50.4 ps           at most 60 ps
-port registers from the mean        33.2 ps           at most 44.45 ps
+port registers from the mean        26.5 ps (func)    at most 44.45 ps
 static IR drop                      1.28% (8.97 mV)   at most 3%
 hold cells in the database          1,184             at most 1,200
 =================================== ================= ==========================
 
-All 14 goals of ``signoff/ntd.toml`` passed. The hold-cell goal is the clock report's, not sign-off's.
+All 14 goals of ``signoff/ntd.toml`` passed. The hold-cell goal is the clock report's, not sign-off's. The
+port registers' figure is sign-off's ``clocks`` item in the mode ``func`` at SS (``res_data[13]``, 2,065 port
+registers); the figure ``port_skew_ns`` of report.json, 33.2 ps, is the mode ``scan_enable``'s, where every one
+of the 9,292 scan flops takes ``scan_en`` and counts as a port register, against that mode's bar of 500 ps.
 
 Detailed route
 --------------
@@ -135,7 +138,7 @@ Synthesised cells, placed cells                56,357, 66,689                  5
 ``core_clk`` insertion at SS: min, mean, max   270.9, 300.2, 338.0 ps          271.8, 299.7, 332.8 ps
 ``core_clk`` insertion at FF: min, mean, max   158.4, 181.0, 204.9 ps          156.6, 180.0, 205.5 ps
 Skew (spread of the registers) at SS, FF       67.1, 46.5 ps                   61.0, 48.9 ps
-Port registers from the mean, sign-off         37.8 ps                         33.2 ps
+Port registers from the mean, sign-off, func   27.0 ps                         26.5 ps
 SRAM clock lead over the register mean, SS     99.3 to 133.0 ps                95.4 to 146.9 ps
 SRAM clock lead over the register mean, FF     60.1 to 71.1 ps                 55.7 to 89.6 ps
 Setup at SS, TT, FF                            +20.7, +112.8, +157.4 ps        +16.0, +128.5, +173.5 ps

@@ -19,8 +19,9 @@ with an empty pending list, every own check passing with its failing twin, every
 and every goal of the clock report met on the final database: setup +16.0 ps at SS, hold +9.0 ps at FF and
 +17.0 ps at SS, 44.77 mW, 65,523 placed cells, 100% of branches and lines, detailed route clean in seven passes
 (78 min), the eco stage's last figures within 0.05 ps of sign-off's, 1,184 hold cells against the goal of 1,200
-(`runs/rel12.rst`). The commits after be15c0f change only records, documents and scripts outside the flow, so
-every stage of a `make signoff` at them has be15c0f's inputs. The release bars (`signoff run --release`, once,
+(`runs/rel12.rst`). The commits after be15c0f change records, documents and scripts outside the flow, and one
+moves shared helpers into `flow/clock_tree.tcl` (merged in 641d3f9), which changes the tree stage's inputs but
+not, at four threads, its databases (section Open, release 1.2). The release bars (`signoff run --release`, once,
 on rel12's build) ended SIGNOFF FAIL, 29 passed, failed only on two goals: at a release the command counts
 the design's own bench alone, which catches 26 of 30 drawn mutants (86.7%, goal 90%; the locked bar of 85%
 passes) and 19 of 20 control mutants (95%, goal 100%), the same counts as release 1.1's (`doc/release.rst`,
@@ -106,7 +107,7 @@ another run is named. Release 1.0's figures are in `doc/release.rst`.
 | Clock slew at the register pins | at most 60 ps | 50.4 ps | 52.6 ps |
 | Port buffers | every switching port | all | all |
 | SLVT share | at most 28% of cells | 0.9% | 2.9% |
-| Port registers against mean clock arrival | within 44.45 ps | 33.2 ps | 38.9 ps (latent) |
+| Port registers against mean clock arrival | within 44.45 ps in `func` | 26.5 ps in `func` at SS (`res_data[13]`); 33.2 ps in `scan_enable`, where all 9,292 scan flops count and the bar is 500 ps | 38.9 ps (latent) |
 | Static IR drop, bumps at 50 um | at most 3% per rail | 1.28% (8.97 mV) | 1.28% (8.94 mV) |
 | Power, sustained workload | estimate; 1.2's goal at most 45.1 mW | 44.77 mW (31.4 mW in the SRAM models) | 45.07 mW |
 | Hold cells in the final database | the clock report's goal of at most 1,200 | 1,184 (1,100 at the tree stage, 53 at global route, 31 in the eco stage) | 4,987 cells named hold* (239 by the repair's log) |
