@@ -971,6 +971,17 @@ the worst hold slack, DRC the router's violations at the end of detailed routing
      - not run
      - not run
      - the three databases equal byte for byte before and after the shared helpers; 30 bytes differ from rel12's eight-thread tree
+   * - tree8
+     - 12-23 08:16
+     - be15c0f and 641d3f9, eight threads
+     - 3
+     - tree stage from rel12's placed database, three times (after, then before and after side by side)
+     - -12.2 (tree stage)
+     - not run
+     - not run
+     - not run
+     - not run
+     - all three databases equal byte for byte; 62 bytes differ from rel12's (make's) tree, every instance, location and net equal
    * - rel12
      - 12-23 07:13
      - clean clone of be15c0f, ``build/`` empty
@@ -1047,10 +1058,10 @@ rc1, rc1n, corr12   ``rc1.rst``: the first full build of release 1.2's candidate
                     eco stage against sign-off, by class against release 1.1 (``power_rc1.txt``), and the slew
                     against the route (corr12); its picture ``layout_rc1.png`` (``make picture`` in rc1);
                     ``rc1_reports.txt``
-tree4, rel12,       ``rel12.rst``: the release build of release 1.2, its verdict, route, eco stage against sign-off,
-rel12-release       clock report, hold cells by class and by stage, by class against rc1n
-                    (``power_release12.txt``); ``signoff.csv`` (release 1.2's record; 1.1's is
+tree4, tree8,       ``rel12.rst``: the release build of release 1.2, its verdict, route, eco stage against sign-off,
+rel12,              clock report, hold cells by class and by stage, by class against rc1n
+rel12-release       (``power_release12.txt``); ``signoff.csv`` (release 1.2's record; 1.1's is
                     ``signoff_release11.csv``); ``layout.png`` (``make picture`` in rel12; release 1.1's is
                     ``layout_release11.png``); ``rel12_reports.txt``; the release bars in the release notes;
-                    tree4 in the README's section Open, release 1.2 and in commit bea80f3
+                    tree4 and tree8 in the README's section Open, release 1.2 and in commit bea80f3
 =================== ==========================================================================================

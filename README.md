@@ -140,8 +140,8 @@ buffers of their own fed from a tap of the tree, and its non-default rule on M4 
 measured estimate-to-route error; global route with incremental repair and 18% of M3 to M7 in reserve; detailed
 routing; the eco stage that repairs the routed layout on its routed parasitics and routes the change to zero
 violations; the final database, GDS by KLayout; the hand-off views with their read-back check, the pin map and
-the hand-off reports; the project's own checks; CI with coverage and mutants; sign-off; release 1.0 (a8a5766)
-and release 1.1 (7057783).
+the hand-off reports; the project's own checks; CI with coverage and mutants; sign-off; release 1.0 (a8a5766),
+release 1.1 (7057783), release 1.1.1 (ee7c26b) and release 1.2 (be15c0f).
 
 Closed by release 1.1 (run rel11c; `runs/release11.rst`, `runs/power.rst`): release 1.0's power by class (`make
 power_classes`, `runs/power_release.txt`) and 1.1's (`runs/power_release11.txt`); clock gates on 4,057 more
@@ -189,12 +189,13 @@ Open, release 1.2 (run rel12 at be15c0f):
 - The SRAM timing views are typical only, so paths that touch the macros are estimates at SS and FF, and the
   power is an estimate (as in every release).
 - After be15c0f, the helpers of `flow/hold_classes.tcl` moved into `flow/clock_tree.tcl` (bea80f3), which
-  `flow/clock_balance.tcl` also uses; that changes the tree stage's inputs. At four threads the tree stage wrote
-  the same three databases, byte for byte, before and after; at eight threads it has not been rerun, so a
-  `make signoff` at a later commit rebuilds from the tree stage without a full build of its own yet.
-- Left alone: `flow/sram_clock.tcl` ends with a `detailed_placement` after its rounds' own, likely a no-op; the
-  tree stage at four and at eight threads writes databases that differ in 30 bytes with equal reports, so
-  figures repeat at a fixed thread count only.
+  `flow/clock_balance.tcl` also uses; that changes the tree stage's inputs, so a `make signoff` at a later commit
+  rebuilds from the tree stage, and no full build of such a commit has run. Run by hand on rel12's placed
+  database, the tree stage wrote the same three databases, byte for byte, before and after the change, at four
+  threads and at eight (runs tree4, tree8). Those hand runs' databases differ from rel12's own, made by `make`,
+  in 30 (four threads) and 62 bytes (eight), with every instance, master, location and net's terminals equal
+  and every report equal; the cause of those bytes was not found.
+- Left alone: `flow/sram_clock.tcl` ends with a `detailed_placement` after its rounds' own, likely a no-op.
 
 Open, release 1.1.1 (run rel111 at ee7c26b):
 
