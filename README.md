@@ -20,8 +20,8 @@ and every goal of the clock report met on the final database: setup +16.0 ps at 
 +17.0 ps at SS, 44.77 mW, 65,523 placed cells, 100% of branches and lines, detailed route clean in seven passes
 (78 min), the eco stage's last figures within 0.05 ps of sign-off's, 1,184 hold cells against the goal of 1,200
 (`runs/rel12.rst`). The commits after be15c0f change records, documents and scripts outside the flow, and one
-moves shared helpers into `flow/clock_tree.tcl` (merged in 641d3f9), which changes the tree stage's inputs but
-not, at four threads, its databases (section Open, release 1.2). The release bars (`signoff run --release`, once,
+moves shared helpers into `flow/clock_tree.tcl` (merged in 641d3f9), which changes the tree stage's inputs but,
+run by hand at four and at eight threads, not its databases (section Open, release 1.2). The release bars (`signoff run --release`, once,
 on rel12's build) ended SIGNOFF FAIL, 29 passed, failed only on two goals: at a release the command counts
 the design's own bench alone, which catches 26 of 30 drawn mutants (86.7%, goal 90%; the locked bar of 85%
 passes) and 19 of 20 control mutants (95%, goal 100%), the same counts as release 1.1's (`doc/release.rst`,
