@@ -5,7 +5,7 @@ Run rel12, the release build of release 1.2, is ``make signoff`` in a clean clon
 ``build/`` linked to an empty folder under /var/cache and eight threads, started at 04:00 UTC on 2026-12-23 and
 ended at 07:13 (193 min). Beside it ran only scripts outside the flow at four threads or fewer (the correlation on
 rc1, the hold classes, and two runs of the tree stage at four threads from its placed database, which compared the
-shared helpers of ``flow/clock_tree.tcl`` before and after and wrote nothing into its build). No second detailed
+shared procedures of ``flow/clock_tree.tcl`` before and after and wrote nothing into its build). No second detailed
 route or sign-off ran beside it. be15c0f changed no flow stage's inputs against f3bd393 (only the locked limits,
 the pending list and the removal of ``make chain7_report``), so this is the first full build of f3bd393's flow.
 Its tree database and global-route database equal run fix12f's byte for byte.

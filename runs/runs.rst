@@ -962,7 +962,7 @@ the worst hold slack, DRC the router's violations at the end of detailed routing
      - slew of every pin: routed FF worst 248.9 ps, none over 250, which had left the old list empty
    * - tree4
      - 12-23 05:50
-     - be15c0f and bea80f3's helpers, four threads
+     - be15c0f and bea80f3's shared procedures, four threads
      - 3
      - tree stage from rel12's placed database, twice
      - -12.2 (tree stage)
@@ -970,7 +970,7 @@ the worst hold slack, DRC the router's violations at the end of detailed routing
      - not run
      - not run
      - not run
-     - the three databases equal byte for byte before and after the shared helpers; 30 bytes differ from rel12's eight-thread tree
+     - the three databases equal byte for byte before and after the shared procedures; 30 bytes differ from rel12's eight-thread tree
    * - tree8
      - 12-23 08:16
      - be15c0f and 641d3f9, eight threads

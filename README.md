@@ -16,16 +16,16 @@ that commit with `build/` linked to an empty folder under /var/cache (193 min), 
     SIGNOFF PASS ntd: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 with an empty pending list, every own check passing with its failing twin, every goal of `signoff/ntd.toml` met
-and every goal of the clock report met on the final database: setup +16.0 ps at SS, hold +9.0 ps at FF and
-+17.0 ps at SS, 44.77 mW, 65,523 placed cells, 100% of branches and lines, detailed route clean in seven passes
-(78 min), the eco stage's last figures within 0.05 ps of sign-off's, 1,184 hold cells against the goal of 1,200
+and every goal of the clock report met on the final database: setup +16.0 ps at SS, hold +9.0 ps at FF and +17.0
+ps at SS, 44.77 mW, 65,523 placed cells, 100% of branches and lines, detailed route clean in seven passes (78
+min), the eco stage's last figures within 0.05 ps of sign-off's, 1,184 hold cells against the goal of 1,200
 (`runs/rel12.rst`). The commits after be15c0f change records, documents and scripts outside the flow, and one
-moves shared helpers into `flow/clock_tree.tcl` (merged in 641d3f9), which changes the tree stage's inputs but,
-run by hand at four and at eight threads, not its databases (section Open, release 1.2). The release bars (`signoff run --release`, once,
-on rel12's build) ended SIGNOFF FAIL, 29 passed, failed only on two goals: at a release the command counts
-the design's own bench alone, which catches 26 of 30 drawn mutants (86.7%, goal 90%; the locked bar of 85%
-passes) and 19 of 20 control mutants (95%, goal 100%), the same counts as release 1.1's (`doc/release.rst`,
-section Release 1.2).
+moves shared procedures into `flow/clock_tree.tcl` (merged in 641d3f9), which changes the tree stage's inputs but,
+run by hand at four and at eight threads, not its databases (section Open, release 1.2). The release bars
+(`signoff run --release`, once, on rel12's build) ended SIGNOFF FAIL, 29 passed, failed only on two goals: at a
+release the command counts the design's own bench alone, which catches 26 of 30 drawn mutants (86.7%, goal 90%;
+the locked bar of 85% passes) and 19 of 20 control mutants (95%, goal 100%), the same counts as release 1.1's
+(`doc/release.rst`, section Release 1.2).
 
 Release 1.2's RTL removes the unreachable branch of `ntd_seq` under a k-induction proof (`make prove_seq`) and
 moves the `launch_slot` compare ahead of its register, with every output equal to release 1.1.1's at every
@@ -188,7 +188,7 @@ Open, release 1.2 (run rel12 at be15c0f):
   of 60 to 72 ps: `u_act0`'s hook-up reads 73.2 ps after legalisation at the tree stage and 89.6 ps routed.
 - The SRAM timing views are typical only, so paths that touch the macros are estimates at SS and FF, and the
   power is an estimate (as in every release).
-- After be15c0f, the helpers of `flow/hold_classes.tcl` moved into `flow/clock_tree.tcl` (bea80f3), which
+- After be15c0f, the procedures of `flow/hold_classes.tcl` moved into `flow/clock_tree.tcl` (bea80f3), which
   `flow/clock_balance.tcl` also uses; that changes the tree stage's inputs, so a `make signoff` at a later commit
   rebuilds from the tree stage, and no full build of such a commit has run. Run by hand on rel12's placed
   database, the tree stage wrote the same three databases, byte for byte, before and after the change, at four
