@@ -12,12 +12,10 @@ if {$view in {SS FF TT}} {
 }
 read_db $::env(SOURCE)
 
-# The views are written without driving cells, which would be counted into
-# every arc of the timing model.
+# The SDC is read once the final parasitics are loaded, since its port
+# budgets count from the mean clock arrival of the routed tree.
 set ::clock_tree_built 1
 set ::NTD_MODE [expr {$view in {shift scan_enable} ? $view : "func"}]
-set ::NTD_DRIVERS 0
-read_sdc $::env(SDC)
 
 switch $view {
   abstract {
@@ -27,10 +25,20 @@ switch $view {
   func -
   shift -
   scan_enable {
+    # the constraints that sign-off times: both corners' parasitics and the
+    # driving cells of the inputs
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(SPEF)
+    }
+    read_sdc $::env(SDC)
     write_sdc $views/ntd_$view.sdc
   }
   default {
+    # The timing models are written without driving cells, which would be
+    # counted into every arc of the model.
     read_spef $::env(SPEF)
+    set ::NTD_DRIVERS 0
+    read_sdc $::env(SDC)
     write_timing_model -library_name ntd_[string tolower $view] -cell_name ntd $views/ntd_[string tolower $view].lib
   }
 }

@@ -194,6 +194,7 @@ module ntd_gather #(
   logic        weight_take;
   logic        weight_last;
   logic        weight_bad;
+  logic        mask_empty;
   logic        empty_done;
   logic        complete_now;
   logic [2:0]  error_count;
@@ -238,11 +239,14 @@ module ntd_gather #(
       after_reset_q <= 1'b0;
   end
 
-  assign latent_take = ~after_reset_q & ~abort & active_q & ~weights_q & beat_ready & ~readback_block;
+  // A wave without an active texel takes no latent beat, so the beats at the
+  // heads stay for the wave after it.
+  assign mask_empty = (mask_q == 32'd0);
+  assign latent_take = ~after_reset_q & ~abort & active_q & ~weights_q & ~mask_empty & beat_ready & ~readback_block;
   assign weight_take = ~after_reset_q & ~abort & active_q & weights_q & weights_run_q & head_valid[0];
   assign weight_last = weight_take & head_last;
-  assign empty_done = ~after_reset_q & ~abort & active_q & ~weights_q & (mask_q == 32'd0);
-  assign complete_now = (latent_take & texel_active & covers) | (weight_last & (mask_q == 32'd0)) | empty_done;
+  assign empty_done = ~after_reset_q & ~abort & active_q & ~weights_q & mask_empty;
+  assign complete_now = (latent_take & texel_active & covers) | (weight_last & mask_empty) | empty_done;
 
   // lane pops
   always_comb begin
@@ -361,7 +365,7 @@ module ntd_gather #(
 
   always_ff @(posedge clk) begin
     complete_slot <= slot_q;
-    complete_empty <= (mask_q == 32'd0);
+    complete_empty <= mask_empty;
     youngest01_q <= youngest01;
     youngest23_q <= youngest23;
     complete_age <= (youngest01_q < youngest23_q) ? youngest01_q : youngest23_q;

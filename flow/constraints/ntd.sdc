@@ -32,8 +32,8 @@ if {$ntd_mode eq "shift"} {
 # shift and capture paths.
 
 # environment
-# The block's timing views are written without driving cells, which the
-# model would count into every arc.
+# The block's timing models are written without driving cells, which the
+# model would count into every arc. Its SDC views keep them.
 if {![info exists ::NTD_DRIVERS] || $::NTD_DRIVERS} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
