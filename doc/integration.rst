@@ -465,10 +465,10 @@ shifts, ``CTRL.ENABLE``, ``STATUS.ERROR`` and the counters, and sets ``STATUS.CO
 kept, data-path registers have no reset, and the pass-through keeps passing.
 
 ``cmd_ready``, ``lat_ready`` and ``res_valid`` fall in the cycle in which the reset reaches the logic. They are
-low at the first three rising edges of ``core_clk`` after ``core_rst_n`` rises, and rise after the third or the
-fourth. A transfer offered before the reset has reached the logic may be taken, and is then dropped with the
-rest. While the core domain is in reset, every APB access completes with ``apb_pslverr`` high and read data 0,
-and changes nothing.
+low at the first two rising edges of ``core_clk`` after ``core_rst_n`` rises, and ``lat_ready`` is high again
+after the second or the third. A transfer offered before the reset has reached the logic may be taken, and is
+then dropped with the rest. While the core domain is in reset, every APB access completes with ``apb_pslverr``
+high and read data 0, and changes nothing.
 
 After the reset, the first transfer is taken in the first cycle in which a ready is high, as in normal
 operation, with one exception. Lane entries that transfer before the edge at which the first command transfers

@@ -83,7 +83,7 @@ A command names a wave of 32 texels, its material and its active mask. ``cmd_rea
 
 A wave whose mask is zero is accepted like any other. It takes its weight phase if it has one, retires without computing, frees its bank and counts as a completed wave.
 
-The register values that a wave uses (the three shift amounts and the material's sixteen selects) are copied when its command transfers. A register write that completes before a command transfers is used by that wave. A write that completes after it is used by later waves only.
+The register values that a wave uses (the three shift amounts and the material's sixteen selects) are copied when its command transfers. A register write that completes before a command transfers is used by that wave. A write whose setup cycle follows the transfer is used by later waves only, and one in progress at the transfer may be used by that wave or only by later waves.
 
 Latent return lanes
 -------------------
@@ -105,7 +105,7 @@ A complete stray beat is one stray entry on each of lanes 1, 2 and 3, so the num
 * An entry of lanes 1 to 3 that transfers at an edge before the one at which the phase's last lane 0 entry transfers is a stray entry, and is dropped and counted. One that transfers at the same edge or later is kept for the latent phase.
 * Each weight entry with a tag below 162 writes the slab word in its tag. A later entry with the same tag overwrites it, so a stray lane 0 entry that lands on a word is repaired by the true word that follows it.
 
-A surplus beat on all four lanes that reaches a weight phase is therefore absorbed. Its lane 0 entry is taken as one more weight entry and the phase grows by one entry. A surplus entry on lane 0 alone is not, and shifts lane 0 by one against the other lanes.
+A surplus beat on all four lanes that reaches a weight phase is therefore absorbed. The exception is a surplus beat whose lane 0 entry is itself the last entry of the phase by that count and whose other entries transfer at the same edge. The phase then ends on it, those entries are kept for the latent phase, and the phase's last weight is taken with them as a latent beat. Its lane 0 entry is taken as one more weight entry and the phase grows by one entry. A surplus entry on lane 0 alone is not, and shifts lane 0 by one against the other lanes.
 
 A wave whose material equals the previous accepted command's reuses that wave's slab and has no weight phase.
 
@@ -118,11 +118,11 @@ A beat is taken when all four heads hold an entry. The texel is lane 0's.
 * If the texel is outside the active mask, the beat is dropped and counted.
 * If the texel has already been written in this wave, the beat overwrites it and is counted.
 
-The gather completes when every active texel has been written. A beat can be both mismatched and dropped or overwritten, and then counts twice.
+A beat is taken at the edge after its last entry transfers, or later while it waits behind an earlier beat, for its wave to start gathering or for a group 0 read-back. The gather completes at the edge that takes the beat of the last active texel. A wave whose mask is zero takes no beat, and its gather completes at the edge that takes its last weight entry, or, without a weight phase, at the edge after the one at which it starts gathering. A beat can be both mismatched and dropped or overwritten, and then counts twice.
 
 If every lane holds an entry at every cycle, the block may hold ``lat_ready`` low for up to ``ROWS`` cycles in a wave, to read back group 0 texels into the operand staging. This never falls after the wave's last beat.
 
-Malformed input can corrupt the wave that it lands in. A surplus lane 0 entry without entries on the other lanes that arrives where a weight word is expected shifts lane 0 by one against the other lanes, so that the wave never completes. Every counted error sets the sticky error bit, and software recovers with a gather abort.
+Malformed input can corrupt the wave that it lands in. A surplus lane 0 entry without entries on the other lanes that arrives where a weight word is expected shifts lane 0 by one against the other lanes, so that the beats that follow are mismatched and the wave may not complete. Every counted error sets the sticky error bit, and software recovers with a gather abort.
 
 Gather abort
 ^^^^^^^^^^^^
@@ -150,7 +150,7 @@ Timing of a wave
 
 ``ROWS`` is the number of texel rows of the array and ``G = ceil(32 / ROWS)`` the number of texel groups. A wave is computed in ``G x 288`` cycles with no idle cycle, and the next wave's gather is hidden when its latents arrive in time.
 
-For a wave that starts on an idle array, the edge that transfers the last lane entry of its last latent beat is edge 0 and the edge that captures its first products is edge 5.
+For a wave that starts on an idle array, the edge that transfers the last lane entry of its last latent beat is edge 0 and the edge that captures its first products is edge 5. When the last beat waited in the lane buffers, edge 0 is the edge before the one that takes it. A wave that follows an empty-mask wave whose gather completes at edge 0 captures its first products at edge 6. Behind a computing wave, the first products come at the later of edge 5 and the edge at which the previous wave's first products are ``G x 288`` cycles old, and a wave with a weight phase can take them one edge later when that edge is edge 3, 4 or 5.
 
 Every texel row of every pass is requantized, active or not, one row a cycle, so a wave's first result depends on its lowest active texel ``t0``, which is in group ``g0 = t0 div ROWS`` and row ``r0 = t0 mod ROWS``. Counted from the edge that captures the wave's first products, the first result is offered (``res_valid`` high) after the edge ``R = 32 x (8G + 1 + g0) + r0 + 3`` cycles later, when the array was not stalled and the result FIFO was empty. With texel 0 active and ``ROWS = 4``, ``G = 8`` and ``R = 2083``.
 
@@ -162,13 +162,13 @@ The registers are reached over APB. Addresses are byte addresses and ``apb_paddr
 =========== ============== ====== ===============================================================================================================================
 Address     Name           Access Contents
 =========== ============== ====== ===============================================================================================================================
-0x000       ``CTRL``       RW     bit 0 ``ENABLE``, reset 0. Bit 1 ``ABORT``, gather abort while 1, reset 0
+0x000       ``CTRL``       RW     bit 0 ``ENABLE``, opens the command port and has no other effect, reset 0. Bit 1 ``ABORT``, gather abort while 1, reset 0
 0x004       ``SHIFT``      RW     bits 4:0 layer 1 shift, 12:8 layer 2 shift, 20:16 layer 3 shift, reset 0
 0x008       ``STATUS``     W1C    bit 0 ``ERROR``, set by every counted error. Bit 1 ``CORE_RESET``, set by a core reset
 0x00C       ``WAVES``      RO     completed waves, 32 bits, wrapping
 0x010       ``TEXELS``     RO     results transferred at the result port, 32 bits, wrapping
 0x014       ``ERRORS``     RO     counted errors, 32 bits, wrapping
-0x018       ``TURNAROUND`` RO     bits 15:0, cycles from the last latent beat to the first products of the last wave that started computing, saturating at 65,535
+0x018       ``TURNAROUND`` RO     bits 15:0, cycles from the edge that transfers the last lane entry of the last latent beat to the edge that captures the first products, of the last wave that started computing, saturating at 65,535, reset 0
 0x01C       ``PARAMS``     RO     bits 3:0 ``ROWS``
 0x100-0x2FC ``LAYOUT``     RW     at ``0x100 + 4 x (16m + d)``, bits 4:0 the select of destination pair ``d`` of material ``m``, reset 0
 =========== ============== ====== ===============================================================================================================================
@@ -178,14 +178,14 @@ A status bit that software clears in the same cycle as the logic sets it stays s
 APB transfers
 ^^^^^^^^^^^^^
 
-An access is a setup cycle with ``apb_psel`` high and ``apb_penable`` low, then access cycles with both high until ``apb_pready`` is high. The APB side raises a request that crosses to ``core_clk``, where the registers are. The core side performs the access and raises an acknowledge that crosses back. ``apb_pready`` is therefore low for several ``apb_clk`` cycles in every access, and ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high. An access completes four ``apb_clk`` cycles after its setup cycle when the previous acknowledge has already fallen, and two or three cycles later when it follows the previous access directly.
+An access is a setup cycle with ``apb_psel`` high and ``apb_penable`` low, then access cycles with both high until ``apb_pready`` is high. The APB side raises a request that crosses to ``core_clk``, where the registers are. The core side performs the access and raises an acknowledge that crosses back. ``apb_pready`` is therefore low for several ``apb_clk`` cycles in every access, and ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high. At the clock periods of the port table, an access completes four ``apb_clk`` cycles after its setup cycle, and five when the setup cycle directly follows the cycle in which the previous access completed. ``apb_clk`` may stop between accesses.
 
 Resets
 ------
 
 Both resets are asynchronous at the pins and synchronised inside their domains by two flip-flops, so a reset reaches the logic at the second or third rising edge of its clock after the pin falls, and leaves it at the second or third rising edge after the pin rises. Both clocks must run during a reset.
 
-A core reset alone drops every wave and result in flight. It clears the tile and slab ownership, the layout table, the shifts, the enable and abort bits, the status error bit and the counters, and sets ``STATUS.CORE_RESET``. ``cmd_ready``, ``lat_ready`` and ``res_valid`` fall in the cycle in which the reset reaches the logic. They stay low while it is there and rise one cycle after it leaves, so they are low at the first three rising edges of ``core_clk`` after ``core_rst_n`` rises and rise after the third or the fourth. A transfer offered in the first cycles of a reset, before it has reached the logic, may be taken, and is then dropped with the rest. In the first cycle in which a ready is high again, a transfer is taken as in normal operation, except that a lane entry is then discarded as described below. Memory contents are not cleared.
+A core reset alone drops every wave and result in flight. It clears the tile and slab ownership, the layout table, the shifts, the enable and abort bits, the status error bit and the counters, and sets ``STATUS.CORE_RESET``. ``cmd_ready``, ``lat_ready`` and ``res_valid`` fall in the cycle in which the reset reaches the logic. They stay low while it is there, so they are low at the first two rising edges of ``core_clk`` after ``core_rst_n`` rises, and ``lat_ready`` is high again after the second or the third. A transfer offered in the first cycles of a reset, before it has reached the logic, may be taken, and is then dropped with the rest. In the first cycle in which a ready is high again, a transfer is taken as in normal operation, except that a lane entry is then discarded as described below. Memory contents are not cleared.
 
 Lane entries that transfer after a core reset and before the edge at which the first command after it transfers are discarded and not counted. An entry that transfers at that edge or later is taken as in normal operation. The discard window lets L1 deliver the beats that it owed from before the reset, and the texture unit sends its first command after a core reset only once L1 has delivered or cancelled every one of them. Since the reset clears ``ENABLE``, software must set it again before the first command is taken. That command takes a weight phase.
 

@@ -411,8 +411,7 @@ texel is touched.
 ``ROWS`` is planned at 4 and may be set from 3 to 5. It is chosen from the cell count of the trial synthesis as
 the value that comes nearest the planned 50,000 cells. The trial synthesis (runs record "Texel rows from the
 trial synthesis") gave 65,345 cells at 3, 72,522 at 4 and 80,113 at 5, so ``ROWS`` is 3. The wave time is then
-3,168 cycles, which is ``G x 288`` at three rows as the requirements state it, while the sign-off goal of 2,304
-cycles states the four-row figure and stays open.
+3,168 cycles, which is ``G x 288`` at three rows as the requirements state it.
 
 Staging and memory ports
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -529,7 +528,7 @@ Because the weight phase grows by one entry for each complete stray beat and str
 are dropped, the lanes can only lose alignment through a surplus entry on lane 0 alone. Such an entry that
 lands in a weight phase is taken as a weight, so the last true weight spills into the latent phase and lane 0
 then runs one entry ahead of the other lanes. The beats that follow pair different texels and are counted,
-and the wave never completes.
+and the wave may not complete.
 
 Software recovers with a gather abort. ``CTRL.ABORT`` is a level, and idle lanes are not used to find a wave
 boundary, since the next wave's entries can follow without a gap and a short L1 miss can open a gap inside a
@@ -579,8 +578,9 @@ captures the wave's first products, with the array idle.
      - product registers, the first multiply
 
 The first products land at edge 5, 3 cycles inside the bound of 8. The sequencer learns at edge 1 that the
-gather will be complete after edge 3, and the slab's first word has been read ahead. The path from the select
-register to the staging is about 60 um long and has a whole cycle.
+gather will be complete after edge 3, and the slab's first word has been read ahead. Behind an empty-mask wave
+whose gather completes at edge 0 the first word is fetched a cycle later, and the first products land at edge 6.
+The path from the select register to the staging is about 60 um long and has a whole cycle.
 
 The tile bank is single-port, and a wave whose beats arrive back to back writes it at every edge from -28 to 3.
 If group 0 had to be read back after the last write, texels 0 to 3 would be read at edges 4 to 7 and the first
@@ -635,8 +635,8 @@ A core reset alone drops every wave and result in flight. It clears tile and sla
 the shifts, the enable, the error status and the counters, and sets ``STATUS.CORE_RESET``, so that software sees
 even a reset shorter than an ``apb_clk`` period. ``cmd_ready``, ``lat_ready`` and ``res_valid`` are gated by the
 synchronized reset at the port, so they fall in the cycle in which the reset reaches the logic and no port
-accepts a transfer while the logic behind it is in reset. They stay low until three cycles after
-``core_rst_n`` rises. Lane entries are then discarded until the first command transfers.
+accepts a transfer while the logic behind it is in reset. They stay low until the reset leaves the logic, two or
+three cycles after ``core_rst_n`` rises. Lane entries are then discarded until the first command transfers.
 
 An APB reset alone returns both sides of the crossing to idle, with ``apb_pready`` low while it lasts. A write
 whose request had already reached the core side completes, and any other access in progress is lost.
