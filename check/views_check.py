@@ -61,6 +61,8 @@ foreach arcs [$cell timing_arc_sets] {
 if {$::env(TOP_NETLIST) eq ""} {
   exit
 }
+# the driving cell that the SDC names
+read_liberty $::env(DRIVER_LIBERTY)
 read_verilog $::env(TOP_NETLIST)
 link_design ntd_top
 read_sdc $::env(TOP_SDC)
@@ -276,9 +278,13 @@ def main():
     models = {}
     for corner in CORNERS:
         if f"ntd_{corner}.lib" in present:
-            models[corner] = read_model(work, {**environment, **top, "LIBERTY": f"{views}/ntd_{corner}.lib"}, corner)
+            driver = f"{arguments.platform}/lib/NLDM/asap7sc7p5t_INVBUF_RVT_{corner.upper()}_nldm_220122.lib.gz"
+            models[corner] = read_model(work, {**environment, **top, "LIBERTY": f"{views}/ntd_{corner}.lib",
+                                               "DRIVER_LIBERTY": driver}, corner)
             place = f"as the cell of u_{TOP} in {TOP}_top" if top["TOP_NETLIST"] else "alone"
             read.append(f"ntd_{corner}.lib: into OpenSTA {place}, see {work}/timing_{corner}.log")
+    if models and top["TOP_NETLIST"]:
+        read.append("the platform's INVBUF RVT library of each corner, for the driving cell of ntd_func.sdc")
     if models:
         timing.append("corner  ports  arc sets  setup  hold  clock  clock-to-output  setup in  setup out  hold in  hold out  (slack, ps)")
         for corner, model in models.items():
