@@ -329,6 +329,10 @@ nearest that mean at all corners, and sets each input and output delay with that
 reference pin. Before the tree the delays refer to the ideal clock. The port registers are balanced to the mean
 within the distance given above.
 
+The SDC of each mode in the views is written with the final parasitics of both corners loaded, so it names the
+reference pins that sign-off timed, and it keeps the inputs' driving cell. The Liberty views are written without
+the driving cell, which the model would count into every arc.
+
 For the neighbour, an input delay of 360 ps means that its data must reach the pin no later than 360 ps after
 the clock edge reaches the block's mean register. The neighbour's registers should be clocked at that same
 arrival, since any difference between the two comes out of the neighbour's budget. The Liberty views carry the
