@@ -390,8 +390,24 @@ def held():
     return case
 
 
+def early_beats():
+    case = Case("early_beats", 114)
+
+    # the next wave's first two beats wait at the lane heads while an empty-mask wave retires
+    case.wave(4, FULL_MASK)
+    case.wave(4, 0, weights=False)
+    case.wave(4, FULL_MASK, [21, 15] + case.shuffled(t for t in range(TEXELS) if t not in (21, 15)), weights=False)
+    case.wave(1, FULL_MASK)
+
+    # from an idle block, an empty-mask wave and the next wave's command and first beat back to back
+    case.wave(1, 0, weights=False)
+    case.wave(1, FULL_MASK, weights=False)
+    case.wave(6, FULL_MASK)
+    return case
+
+
 CASES = (workload, turnaround, masks, errors, stray, backpressure, lanes, reset_pre, reset_post, abort_gather, abort_gap,
-         abort_slab, held)
+         abort_slab, held, early_beats)
 
 
 def main(arguments):

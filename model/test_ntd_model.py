@@ -214,6 +214,24 @@ class Sequence(unittest.TestCase):
         self.assertIs(following.slab, model.waves[1].slab)
         self.assertEqual(model.read_counters(), {"waves": 3, "texels": 2, "errors": 0})
 
+    def test_empty_mask_leaves_waiting_beats(self):
+        stream = Stream()
+        stream.model.command(1, 0, 0x1)
+        stream.weights()
+        stream.beats([0])
+
+        # the next wave's two beats reach the lane heads before the empty-mask wave's command
+        stream.beats([1, 0])
+        empty = stream.model.command(2, 0, 0)
+        following = stream.model.command(3, 0, 0x3)
+        model = stream.model
+        self.assertTrue(empty.complete)
+        self.assertIsNone(empty.first_record)
+        self.assertTrue(following.complete)
+        self.assertEqual(following.first_record, ntd.SLAB_WORDS + 1)
+        self.assertEqual(following.tile[1] & 0xFFFF, 2)
+        self.assertEqual(model.read_counters(), {"waves": 3, "texels": 3, "errors": 0})
+
     def test_surplus_beat_lengthens_weight_phase(self):
         stream = Stream()
         stream.model.command(1, 0, 0x7FFFFFFF)
