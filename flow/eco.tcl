@@ -84,7 +84,104 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+
+# input port buffers
+# The repair leaves the input ports' buffers at their size. In run rel13 the
+# BUFx4 of lat_valid[0] drove 29.6 fF and held u_lat_in.owed_q[7] at +10.8 ps,
+# where a BUFx6f gave +28.7. Each port buffer on a path under the aim takes
+# the smallest larger size that meets it, else the best one.
+set port_sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f}
+proc pin_slack {name} {
+  return [get_property [get_pins $name] slack_max]
+}
+set_case_analysis 0 [get_ports scan_en]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} {
+      continue
+    }
+    set best $master
+    set best_slack [pin_slack $name/Y]
+    if {$best_slack >= $::env(ECO_SETUP_MARGIN)} {
+      continue
+    }
+    set first $best_slack
+    foreach larger [lrange $port_sizes [expr {[lsearch $port_sizes $size] + 1}] end] {
+      replace_cell $name ${larger}_ASAP7_75t_$flavour
+      set slack [pin_slack $name/Y]
+      if {$slack > $best_slack} {
+        set best ${larger}_ASAP7_75t_$flavour
+        set best_slack $slack
+      }
+      if {$slack >= $::env(ECO_SETUP_MARGIN)} {
+        break
+      }
+    }
+    replace_cell $name $best
+    set stream [open $reports/eco.rpt a]
+    puts $stream [format "port buffer %s (%s): %s %.1f ps, %s %.1f ps" $name [$bterm getName] $master $first $best $best_slack]
+    close $stream
+  }
+}
+unset_case_analysis [get_ports scan_en]
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+
+# far registers
+# The tree builder can leave a register far from its leaf's driver. In run
+# rel13 first_word_slab lay 96 um from its leaf on the gated first_word_clk
+# and read 73.6 ps of clock slew at TT against 60. A register more than 60 um
+# from its clock driver moves beside it when every path through it keeps
+# 100 ps of setup for the longer data wires, and is listed either way.
+source [file dirname [info script]]/clock_tree.tcl
+set moved {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [tree_loads $net] {
+    if {![tree_is_register_clock $iterm]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    if {$distance <= 60.0} {
+      continue
+    }
+    set margin ""
+    set_case_analysis 0 [get_ports scan_en]
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] eq "NULL" || [$pin getSigType] in {POWER GROUND CLOCK} || [[$pin getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set slack [pin_slack "[$inst getName]/[[$pin getMTerm] getName]"]
+      if {[string is double -strict $slack] && ($margin eq "" || $slack < $margin)} {
+        set margin $slack
+      }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set stream [open $reports/eco.rpt a]
+    if {$margin ne "" && $margin >= 100.0} {
+      $inst setLocation $driver_x $driver_y
+      lappend moved [$inst getName]
+      puts $stream [format "far register %s: %.1f um from %s, %.1f ps of setup through it, moved beside it" \
+        [$inst getName] $distance [$driver getName] $margin]
+    } else {
+      puts $stream [format "far register %s: %.1f um from %s, %s ps of setup through it, left in place" \
+        [$inst getName] $distance [$driver getName] $margin]
+    }
+    close $stream
+  }
+}
 report_state repaired
 
 # Only new and resized cells move, so that the rest keep their wires.
@@ -94,7 +191,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_places $name]} {
     continue
   }
-  if {[lindex [dict get $before_places $name] 0] eq [[$inst getMaster] getName]} {
+  if {[lindex [dict get $before_places $name] 0] eq [[$inst getMaster] getName] && $name ni $moved} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
