@@ -7,14 +7,16 @@ builds what the chip reads: the GDS, the LEF abstract, Liberty at SS, TT and FF,
 SPEF and the SDC of the modes ``func``, ``shift`` and ``scan_enable``. The ports, registers and transfer rules are specified in
 NTD interface, and the design in NTD specification.
 
-The block's current release is 1.2, commit be15c0f (NTD releases, section Release 1.2), signed off with
-SIGNOFF PASS on its run rel12 (Release 1.2 run). Release 1.1.1 (ee7c26b), release 1.1 (7057783) and release
-1.0 (a8a5766) are kept. All of them have the same ports, pin map, outline, macros, clocks and port budgets;
-release 1.2 adds the sign-off mode ``scan_enable`` and 715 spare cells. Each measured figure below names the run
-that produced it and stands in a table of its section: run rel12 is release 1.2's, run rel11c release 1.1's
-(Release 1.1 run, section Run rel11c) and run release release 1.0's (Release run). Sections Release 1.2
-against release 1.1 and Release 1.1 against release 1.0 list the figures that changed. The runs are listed in
-Runs.
+The block's current release is 1.2, commit be15c0f (NTD releases, section Release 1.2), signed off with SIGNOFF
+PASS on its run rel12 (Release 1.2 run). Commit 949fcc8, which repairs the gather for empty-mask waves and
+writes the SDC views with the constraints that sign-off times, is not signed off (NTD releases, section After
+release 1.2); its views are run rel13b's and its figures are in the record Runs rel13 and rel13b. Release 1.1.1
+(ee7c26b), release 1.1 (7057783) and release 1.0 (a8a5766) are kept. All of them have the same ports, pin map,
+outline, macros, clocks and port budgets; release 1.2 adds the sign-off mode ``scan_enable`` and 715 spare
+cells. Each measured figure below names the run that produced it and stands in a table of its section: run rel12
+is release 1.2's, run rel11c release 1.1's (Release 1.1 run, section Run rel11c) and run release release 1.0's
+(Release run). Sections Release 1.2 against release 1.1 and Release 1.1 against release 1.0 list the figures
+that changed. The runs are listed in Runs.
 
 Outline
 -------

@@ -3,9 +3,9 @@ NTD releases
 
 A release is a commit from which a clean-checkout ``make signoff``, with ``build/`` linked to an empty folder
 and eight threads, ends SIGNOFF PASS, or SIGNOFF OPEN with every open item in the pending list and in its
-section below. Release 1.2 (commit be15c0f) is the current one; release 1.1.1 (ee7c26b), release 1.1
-(7057783) and release 1.0 (a8a5766) are kept. To build one, check out its commit, link ``build/`` and run
-``make signoff``::
+section below. Release 1.2 (commit be15c0f) is the current one, and commit 949fcc8 after it is not signed off
+(section After release 1.2); release 1.1.1 (ee7c26b), release 1.1 (7057783) and release 1.0 (a8a5766) are kept.
+To build one, check out its commit, link ``build/`` and run ``make signoff``::
 
    git checkout be15c0f        # release 1.2; ee7c26b for 1.1.1, 7057783 for 1.1, a8a5766 for 1.0
    ln -s /var/cache/ntd-build build
@@ -478,3 +478,60 @@ Open
 ~~~~
 
 The items of the README's section Open, release 1.2.
+
+After release 1.2
+-----------------
+
+Commit 949fcc8 is not a release: its layout does not pass sign-off. A wave whose mask is zero no longer takes a latent beat, so
+the beats at the lane heads stay for the wave after it (NTD interface, Latent phase), and the SDC views state
+the constraints that sign-off times, with the final parasitics of both corners read before the SDC and the
+inputs' driving cell kept (NTD integration, section Reference of the port budgets). Its layout is run rel13's
+build to detailed route, and run rel13b's eco stage and sign-off on it (``runs/rel13.rst``).
+
+Sign-off
+~~~~~~~~
+
+Run rel13b, ``make signoff`` at 949fcc8 in run rel13's build from the eco stage::
+
+   SIGNOFF FAIL ntd (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record
+
+Four data pins read more slew than Liberty's limit at SS, the D pins of ``u_gather.weight_slab`` (377.7 ps)
+and ``first_word_slab`` (377.4 ps) worst, against 320 ps, in every mode. The eco stage had moved both registers
+beside their clock drivers after its slew repair. Every goal passed: setup +18.6 ps at SS, hold +9.2 ps at FF
+and +22.9 ps at SS, 44.67 mW, 65,332 placed cells, lines and branches 100%, mutants 93.3% and 100% with the
+access bench, clock slew 51.0 ps at TT. The three electrical items stand in ``signoff/pending``.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` was not run on this build, since the build and its repair run took the time
+that it needed. By the figures of the full run, it would fail as release 1.2's did, and on one locked bar more. With the access bench
+the draw of 30 mutants on 949fcc8's RTL loses two (93.3%), the known survivors 12 (``~req`` stuck at 1 in
+``u_apb.start``) and 29 (the reset value of ``u_seq.abort_seen_q`` inverted), and mutant 28 is proved
+equivalent. The design's own bench alone, which a release counts, also misses mutants 8 (``u_act0.we_q`` stuck
+at 1), 16 (``u_gather.tile1_we`` stuck at 1) and 18 (the reset value of ``u_gather.tile_we_q[1]`` inverted),
+25 of 30 (83.3%) against the locked bar of 85% and the goal of 90%. Mutant 18 is new to the draw. It holds
+``tile1_we`` high from the first edge of a core reset to the first edge after it, while the tile bank's ``ce`` is low, and
+the bank's model ignores ``we`` without ``ce``, so no port or register sees it (reasoned from the RTL and the
+model, not proved). The design, the draw and the goals stay as they are.
+
+Contents
+~~~~~~~~
+
+- RTL: ``ntd_gather`` qualifies the latent take by a non-empty mask. The edge at which an empty-mask wave's
+  gather completes is unchanged. 56,337 synthesised cells.
+- Bench: the case ``early_beats`` and its check in the run ``masks``, which fails on release 1.2's RTL (the
+  beat of texel 21 taken into the empty-mask wave, ``ERRORS`` at 1, the next wave never complete) and passes on
+  949fcc8's, at ``ROWS`` = 3 and 5; the model's test of the same input.
+- Views: ``flow/views.tcl`` reads both corners' final SPEF before the SDC for the SDC views and keeps the driving
+  cell; the Liberty views read their corner's SPEF first and go without it. ``check/views_check.py`` reads the
+  platform's INVBUF library at the top for that driving cell.
+- Eco stage: input port buffers on paths under the aim are sized up, and registers more than 60 um from their
+  clock driver move beside it (``runs/rel13.rst``).
+- Documents: the interface's readies after a core reset, APB latency, beat and gather-completion edges,
+  turnaround edges, register writes against a command, ``CTRL.ENABLE`` and surplus beats.
+
+Open
+~~~~
+
+The items of the README's section Open, after release 1.2.

@@ -1004,6 +1004,28 @@ the worst hold slack, DRC the router's violations at the end of detailed routing
      - 0
      - 0
      - the release bars, once: mutants 86.7% and control 95% by the design's own bench alone (goals 90, 100)
+   * - rel13
+     - 12-23 19:48
+     - clean clone of a023546, ``build/`` empty; sign-off at ef02e25
+     - 3
+     - sign-off: SIGNOFF FAIL, 27 passed
+     - +9.6 (sign-off, SS)
+     - 0
+     - +9.25 ps (FF)
+     - 0
+     - 0
+     - the empty-mask repair and the views' reading order; failed on clock slew at TT (73.6 ps, ``first_word_slab``) and the setup goal (9.57 against 10 ps); 7 route passes, 76 min
+   * - rel13b
+     - 12-23 21:34
+     - rel13's build at 949fcc8, from the eco stage
+     - 3
+     - sign-off: SIGNOFF FAIL, 28 passed
+     - +18.6 (sign-off, SS)
+     - 0
+     - +9.2 ps (FF)
+     - 0
+     - 0
+     - the eco stage sizes a port buffer and moves two far registers; failed on data slew at SS (377.7 ps against 320) at the moved registers' D pins; not signed off
 
 Records
 -------
@@ -1064,4 +1086,8 @@ rel12-release       (``power_release12.txt``); ``signoff.csv`` (release 1.2's re
                     ``signoff_release11.csv``); ``layout.png`` (``make picture`` in rel12; release 1.1's is
                     ``layout_release11.png``); ``rel12_reports.txt``; the release bars in the release notes;
                     tree4 and tree8 in the README's section Open, release 1.2 and in commit bea80f3
+rel13, rel13b       ``rel13.rst``: the build with the empty-mask repair, the causes of rel13's two misses, the
+                    eco stage's port buffers and far registers and rel13b's miss, the views' reference pins
+                    against sign-off's; ``rel13_reports.txt``; ``signoff.csv`` and ``layout.png`` (rel13b;
+                    release 1.2's are ``signoff_release12.csv`` and ``layout_release12.png``)
 =================== ==========================================================================================

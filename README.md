@@ -8,7 +8,36 @@ the result port. Tile, activation and weight buffers are ping-ponged in six SRAM
 gather and weights are hidden behind the current wave's compute. The block also carries the load/store unit's
 272-bit shared-memory return bus from its west edge to its east edge through two register ranks.
 
-![Routed block of run rel12 (release 1.2), cell density in 2 um squares without fill, macros in blue, halos in pink, pins in red](runs/layout.png)
+![Routed block of run rel13b (commit 949fcc8, not signed off), cell density in 2 um squares without fill, macros in blue, halos in pink, pins in red](runs/layout.png)
+
+Release 1.2's picture is `runs/layout_release12.png`.
+
+**Release 1.2 (be15c0f) is the current release. Commit 949fcc8 is not signed off.** It repairs the gather
+so that a wave whose mask is zero takes no latent beat: in release 1.2 such a wave without a weight phase
+popped a beat that stood at the lane heads, counted it as an error and left the next wave unable to complete
+(NTD interface, Latent phase). The bench's case `early_beats` fails on release 1.2's RTL and passes on
+949fcc8's. The SDC views are now written with the final parasitics of both corners loaded before the SDC and
+keep the inputs' driving cell, so their reference registers lie within 0.41 ps of sign-off's at every corner
+(`runs/rel13.rst`, section The views' reference pins). Run rel13, a `make signoff` in a clean clone at
+a023546 with 8 threads, failed sign-off on the clock slew at TT (73.6 ps at `first_word_slab`, bar 60) and the
+setup goal (+9.57 ps, goal 10). Run rel13b, the same build from the eco stage at 949fcc8, whose eco stage
+sizes a port buffer and moves the far registers, ended
+
+    SIGNOFF FAIL ntd (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, levels, faults, record
+
+with setup +18.6 ps at SS, hold +9.2 ps at FF, clock slew 51.0 ps and every goal met, but four data pins of the
+two moved registers over Liberty's slew limit at SS (377.7 ps against 320). Those items stand in
+`signoff/pending` and in section Open, after release 1.2. The release bars were not run on either build.
+
+| Figure (sign-off) | Release 1.2 (rel12, be15c0f) | rel13b (949fcc8) |
+|---|---|---|
+| Verdict | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 28 passed (electrical) |
+| Setup at SS, hold at FF and SS | +16.0, +9.0, +17.0 ps | +18.6, +9.2, +22.9 ps |
+| Clock slew at TT, data slew at SS | 50.4 ps, 301.6 ps | 51.0 ps, 377.7 ps (limit 320) |
+| Port registers from the mean, `func` | 26.5 ps | 41.8 ps (bar 44.45) |
+| Power, placed cells, synthesised cells | 44.77 mW, 65,523, 56,357 | 44.67 mW, 65,332, 56,337 |
+| Mutants with the access bench, lines, branches | 90.0%, 100%, 100% | 93.3%, 100%, 100% |
+| Static IR drop, hold cells | 1.28%, 1,184 | 1.49% (10.4 mV), 1,165 |
 
 **Release 1.2 is made, at commit be15c0f.** Run rel12, a `make signoff` at eight threads in a clean clone of
 that commit with `build/` linked to an empty folder under /var/cache (193 min), ended
@@ -77,7 +106,7 @@ every open item in `signoff/pending` and in this README. To build a release, che
 `build/` to an empty folder and run `make signoff`:
 
     git checkout be15c0f        # release 1.2; ee7c26b for release 1.1.1, 7057783 for release 1.1,
-                                # a8a5766 for release 1.0
+                                # a8a5766 for release 1.0; 949fcc8 is not a release
     ln -s /var/cache/ntd-build build
     make signoff
 
@@ -164,6 +193,34 @@ clock gate and into chain 7 on `apb_clk` (V16; the bar on longer bounds lay in t
 dropped it); the `scan_en` tree's nets named apart from its buffers, with `make flow_checks` failing on any net
 named after an instance (V17); 715 spare cells; setup +16.0 ps at SS with V4's `u_stage` paths out of
 sign-off's five worst (the fifth is +24.2 ps) and the wave gate's enable the worst path (V15).
+
+Closed after release 1.2 (at 949fcc8; runs rel13 and rel13b, `runs/rel13.rst`): an empty-mask wave takes no
+latent beat, with the bench's case `early_beats` (it fails on release 1.2's RTL at `ROWS` = 3 and 5) and the
+model's test of the same input; the SDC views state the constraints that sign-off times, with both corners'
+parasitics and the driving cell, and the views' read-back reads them at a top; the interface documents the
+readies after a core reset, APB latency, the edges of a beat's take, a gather's completion and the turnaround,
+register writes against a command, `CTRL.ENABLE` and surplus beats; the setup goal and the clock slew at TT
+(rel13's misses), met in rel13b by the eco stage's port-buffer sizing and far-register moves.
+
+Open, after release 1.2 (949fcc8, run rel13b):
+
+- Sign-off fails on `electrical`: four data pins over Liberty's slew limit at SS in every mode, worst
+  `u_gather.weight_slab`'s D at 377.7 ps and `first_word_slab`'s D at 377.4 ps (at most 320). The eco stage
+  moved both registers 84 and 98 um to their clock drivers after its slew repair and repairs nothing after
+  the move, since the moved nets have no routed parasitics there. The move belongs in the tree stage, where
+  global route and its repair see the wires, or gives way to a leaf buffer beside the register; either needs
+  another build. The three items are in `signoff/pending`.
+- The release bars were not run. With the own bench alone the draw on 949fcc8's RTL catches 25 of 30 (83.3%),
+  under the locked bar of 85% as well as the goal of 90%: the new draw adds mutant 18 (the reset value of
+  `u_gather.tile_we_q[1]` inverted), which holds the tile bank's `we` high only while its `ce` is low, so no
+  port shows it (reasoned, not proved); the access bench catches it (`doc/release.rst`, section After release
+  1.2).
+- The port registers lie 41.8 ps from the mean in `func` (bar 44.45), against 26.5 ps in rel12; the cause was
+  not read.
+- The eco stage's last setup figure is 2.0 ps above sign-off's (+20.6 against +18.6 ps; rel13: 1.3 ps); not
+  traced.
+- No clean-checkout build of 949fcc8 ran: its stages up to detailed route are rel13's, built at a023546, whose
+  inputs they share by content.
 
 Open, release 1.2 (run rel12 at be15c0f):
 
