@@ -1,6 +1,7 @@
 set_thread_count $::env(THREADS)
 set corner $::env(CORNER)
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/clock_tree.tcl
 read_db $::env(SOURCE)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
@@ -11,11 +12,10 @@ read_sdc $::env(SDC)
 foreach {clock pin} $::env(PINS) {
   if {![info exists mean($clock)]} {
     lassign [::clock_arrival::measure $clock] name pins means
-    set mean($clock) [lindex [dict values $means] 0]
+    set timer_corner($clock) [lindex [dict keys $means] 0]
+    set mean($clock) [sta::time_sta_ui [dict get $means $timer_corner($clock)]]
   }
-  set object [get_pins [string map {\[ \\[ \] \\]} $pin]]
-  set times [::clock_arrival::at_vertex [lindex [$object vertices] 0] rise 1]
-  set time [lindex [dict values [dict get $times $clock]] 0]
+  set time [tree_pin_arrival [get_pins [string map {\[ \\[ \] \\]} $pin]] $timer_corner($clock) $clock]
   puts [format "reference %s %s %s mean %.2f ps arrival %.2f ps offset %+.2f ps" $corner $clock $pin \
-    [sta::time_sta_ui $mean($clock)] [sta::time_sta_ui $time] [sta::time_sta_ui [expr {$time - $mean($clock)}]]]
+    $mean($clock) $time [expr {$time - $mean($clock)}]]
 }
