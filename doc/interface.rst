@@ -105,7 +105,7 @@ A complete stray beat is one stray entry on each of lanes 1, 2 and 3, so the num
 * An entry of lanes 1 to 3 that transfers at an edge before the one at which the phase's last lane 0 entry transfers is a stray entry, and is dropped and counted. One that transfers at the same edge or later is kept for the latent phase.
 * Each weight entry with a tag below 162 writes the slab word in its tag. A later entry with the same tag overwrites it, so a stray lane 0 entry that lands on a word is repaired by the true word that follows it.
 
-A surplus beat on all four lanes that reaches a weight phase is therefore absorbed. The exception is a surplus beat whose lane 0 entry is itself the last entry of the phase by that count and whose other entries transfer at the same edge. The phase then ends on it, those entries are kept for the latent phase, and the phase's last weight is taken with them as a latent beat. Its lane 0 entry is taken as one more weight entry and the phase grows by one entry. A surplus entry on lane 0 alone is not, and shifts lane 0 by one against the other lanes.
+A surplus beat on all four lanes that reaches a weight phase is therefore absorbed. Its lane 0 entry is taken as one more weight entry and the phase grows by one entry. The exception is a surplus beat whose lane 0 entry is itself the last entry of the phase by that count and whose other entries transfer at the same edge. The phase then ends on it, those entries are kept for the latent phase, and the phase's last weight is taken with them as a latent beat. A surplus entry on lane 0 alone is not absorbed, and shifts lane 0 by one against the other lanes.
 
 A wave whose material equals the previous accepted command's reuses that wave's slab and has no weight phase.
 
