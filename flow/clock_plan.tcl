@@ -105,6 +105,79 @@ foreach net $mixed_nets {
 }
 puts "clock_plan: $rehung registers moved from [llength $mixed_nets] nets above the leaves"
 
+# Registers far from their leaf's driver keep their place and get a leaf
+# buffer of their own. The builder's clusters span at most 40 um, but on a
+# sparse gated clock it hands a lone register to a leaf whose other registers
+# lie elsewhere: on rel13's tree, first_word_slab lay 97.8 um from the driver
+# of its leaf on first_word_clk, whose other nine registers lie within 4 um of
+# it, and read 73.6 ps of clock slew at TT against sign-off's 60; no other
+# leaf of that clock lay nearer. Every register more than plan_far um from its
+# leaf's driver is taken off that leaf. The far registers of one leaf that lie
+# within plan_far_group um of the first of them share a BUFx4 at their mean
+# location, fed from the net that feeds their old leaf, so that they stay at
+# the leaf's depth. Their data wires do not change, and the repairs that
+# follow see the new clock wires.
+set plan_far 60.0
+set plan_far_group 40.0
+set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set far_buffers 0
+set far_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || ![tree_is_leaf_net $net]} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![tree_is_buffer $driver]} {
+    continue
+  }
+  set feed [[$driver findITerm A] getNet]
+  lassign [tree_location $driver] dx dy
+  set far {}
+  foreach iterm [tree_loads $net] {
+    lassign [tree_location [$iterm getInst]] sx sy
+    set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+    if {[tree_is_register_clock $iterm] && $distance > $plan_far} {
+      lappend far [list $iterm $sx $sy $distance]
+    }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] first fx fy
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm sx sy distance
+      if {abs($sx - $fx) + abs($sy - $fy) <= $plan_far_group} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set name "clkbuf_far_${far_buffers}_[$net getName]"
+    set buffer [odb::dbInst_create $block $far_master $name]
+    set leaf [odb::dbNet_create $block "clknet_far_${far_buffers}_[$net getName]"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf
+    set xs {}
+    set ys {}
+    foreach entry $group {
+      lassign $entry iterm sx sy distance
+      $iterm disconnect
+      $iterm connect $leaf
+      lappend xs $sx
+      lappend ys $sy
+      incr far_registers
+      puts [format "clock_plan: far register %s, %.1f um from %s, on %s" \
+        [[$iterm getInst] getName] $distance [$driver getName] $name]
+    }
+    $buffer setLocation [ord::microns_to_dbu [tree_mean $xs]] [ord::microns_to_dbu [tree_mean $ys]]
+    $buffer setPlacementStatus PLACED
+    incr far_buffers
+  }
+}
+puts "clock_plan: $far_registers registers more than $plan_far um from their leaf's driver hung on $far_buffers leaf buffers of their own"
+
 
 # Wire from a tap to a head adds about 0.9 ps per um at SS on the M5 clock
 # wires, from the tree of release 1.1.

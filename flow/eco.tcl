@@ -133,55 +133,6 @@ unset_case_analysis [get_ports scan_en]
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 
-# far registers
-# The tree builder can leave a register far from its leaf's driver. In run
-# rel13 first_word_slab lay 96 um from its leaf on the gated first_word_clk
-# and read 73.6 ps of clock slew at TT against 60. A register more than 60 um
-# from its clock driver moves beside it when every path through it keeps
-# 100 ps of setup for the longer data wires, and is listed either way.
-source [file dirname [info script]]/clock_tree.tcl
-set moved {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] driver_x driver_y
-  foreach iterm [tree_loads $net] {
-    if {![tree_is_register_clock $iterm]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-    if {$distance <= 60.0} {
-      continue
-    }
-    set margin ""
-    set_case_analysis 0 [get_ports scan_en]
-    foreach pin [$inst getITerms] {
-      if {[$pin getNet] eq "NULL" || [$pin getSigType] in {POWER GROUND CLOCK} || [[$pin getMTerm] getName] eq "CLK"} {
-        continue
-      }
-      set slack [pin_slack "[$inst getName]/[[$pin getMTerm] getName]"]
-      if {[string is double -strict $slack] && ($margin eq "" || $slack < $margin)} {
-        set margin $slack
-      }
-    }
-    unset_case_analysis [get_ports scan_en]
-    set stream [open $reports/eco.rpt a]
-    if {$margin ne "" && $margin >= 100.0} {
-      $inst setLocation $driver_x $driver_y
-      lappend moved [$inst getName]
-      puts $stream [format "far register %s: %.1f um from %s, %.1f ps of setup through it, moved beside it" \
-        [$inst getName] $distance [$driver getName] $margin]
-    } else {
-      puts $stream [format "far register %s: %.1f um from %s, %s ps of setup through it, left in place" \
-        [$inst getName] $distance [$driver getName] $margin]
-    }
-    close $stream
-  }
-}
 report_state repaired
 
 # Only new and resized cells move, so that the rest keep their wires.
@@ -191,7 +142,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_places $name]} {
     continue
   }
-  if {[lindex [dict get $before_places $name] 0] eq [[$inst getMaster] getName] && $name ni $moved} {
+  if {[lindex [dict get $before_places $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }

@@ -161,7 +161,7 @@ ECO_SETUP_MARGIN = 20
 ECO_HOLD_MARGIN = 9
 
 $(BUILD)/eco.inputs: FORCE $(DRT_DIR)/ntd.odb
-	@$(PYTHON) flow/stamp.py $@ $(DRT_DIR)/ntd.odb $(PNR_SDC_FILES) flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/clock_tree.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(DRT_DIR)/ntd.odb $(PNR_SDC_FILES) flow/corners.tcl flow/extract.tcl flow/eco.tcl \
 	  -- $(PNR_SETTINGS) $(ECO_SETTINGS)
 
 $(ECO_DIR)/ntd.odb: $(BUILD)/eco.inputs
