@@ -70,6 +70,78 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# late clock leaves
+# Sign-off holds each port register's clock arrival within 44.45 ps (5% of
+# the period) of the mean over core_clk's registers, at SS, TT and FF, and
+# only the routed parasitics give those arrivals. In run rel14 the leaf
+# clkbuf_leaf_11_core_clk_regs (BUFx8, 24 latent tail and head tags of
+# u_lat_in) read its registers 43.4 ps after the mean at SS and 45.8 ps at
+# FF, behind a long upper wire; a BUFx16f read 30.9 and 40.6 ps there. Each
+# leaf with a register later than the aim at either corner takes the
+# smallest larger LVT buffer of the list that brings all its registers
+# within the aim, else the best, before the repairs, which then see the
+# earlier clock. The aim keeps 4.45 ps for TT, which the stage does not
+# load, and for the leaf's new route.
+set leaf_aim 40.0
+set leaf_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc leaf_lateness {} {
+  set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+  set pins [dict get $registers core_clk]
+  set means {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    dict for {pin corners} $pins {
+      set sum [expr {$sum + [sta::time_sta_ui [dict get $corners $corner]]}]
+    }
+    dict set means $corner [expr {$sum / [dict size $pins]}]
+  }
+  # the latest register of each leaf net, after the mean, at its worse corner
+  set late {}
+  dict for {pin corners} $pins {
+    set worst -1e9
+    foreach corner {slow fast} {
+      set worst [expr {max($worst, [sta::time_sta_ui [dict get $corners $corner]] - [dict get $means $corner])}]
+    }
+    set net [get_nets -of_objects $pin]
+    if {![dict exists $late $net] || [dict get $late $net] < $worst} {
+      dict set late $net $worst
+    }
+  }
+  return $late
+}
+foreach {net lateness} [leaf_lateness] {
+  if {$lateness <= $leaf_aim} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      set inst [get_cells -of_objects $pin]
+    }
+  }
+  set name [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  set best $master
+  set best_lateness $lateness
+  set index [lsearch $leaf_sizes $master]
+  if {$index >= 0} {
+    foreach larger [lrange $leaf_sizes [expr {$index + 1}] end] {
+      replace_cell $inst $larger
+      set now [dict get [leaf_lateness] $net]
+      if {$now < $best_lateness} {
+        set best $larger
+        set best_lateness $now
+      }
+      if {$now <= $leaf_aim} {
+        break
+      }
+    }
+    replace_cell $inst $best
+  }
+  set stream [open $reports/eco.rpt a]
+  puts $stream [format "late leaf %s: %s %.1f ps after the mean, %s %.1f ps" $name $master $lateness $best $best_lateness]
+  close $stream
+}
+
 # The repair times each net on its routed parasitics as long as the net keeps
 # its pins, since the session has no estimate of its own: a resized cell's
 # nets keep their extracted networks. A net that gains a pin, as a buffer, a
