@@ -157,52 +157,6 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 
-# input port buffers
-# The repair leaves the input ports' buffers at their size. In run rel13 the
-# BUFx4 of lat_valid[0] drove 29.6 fF and held u_lat_in.owed_q[7] at +10.8 ps,
-# where a BUFx6f gave +28.7. Each port buffer on a path under the aim takes
-# the smallest larger size that meets it, else the best one.
-set port_sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f}
-proc pin_slack {name} {
-  return [get_property [get_pins $name] slack_max]
-}
-set_case_analysis 0 [get_ports scan_en]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} {
-      continue
-    }
-    set best $master
-    set best_slack [pin_slack $name/Y]
-    if {$best_slack >= $::env(ECO_SETUP_MARGIN)} {
-      continue
-    }
-    set first $best_slack
-    foreach larger [lrange $port_sizes [expr {[lsearch $port_sizes $size] + 1}] end] {
-      replace_cell $name ${larger}_ASAP7_75t_$flavour
-      set slack [pin_slack $name/Y]
-      if {$slack > $best_slack} {
-        set best ${larger}_ASAP7_75t_$flavour
-        set best_slack $slack
-      }
-      if {$slack >= $::env(ECO_SETUP_MARGIN)} {
-        break
-      }
-    }
-    replace_cell $name $best
-    set stream [open $reports/eco.rpt a]
-    puts $stream [format "port buffer %s (%s): %s %.1f ps, %s %.1f ps" $name [$bterm getName] $master $first $best $best_slack]
-    close $stream
-  }
-}
-unset_case_analysis [get_ports scan_en]
-
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 
 report_state repaired

@@ -6,7 +6,8 @@
 # buffer of their own instead (flow/clock_plan.tcl). At 949fcc8 the eco
 # stage sourced it after its hold repair, and left the registers in `moved`
 # out of the cells that it holds LOCKED around detailed_placement. It needs
-# eco.tcl's block, reports folder and pin_slack.
+# eco.tcl's block and reports folder, and pin_slack from
+# flow/eco_port_buffers.tcl.
 # far registers
 # The tree builder can leave a register far from its leaf's driver. In run
 # rel13 first_word_slab lay 96 um from its leaf on the gated first_word_clk
