@@ -7,16 +7,16 @@ builds what the chip reads: the GDS, the LEF abstract, Liberty at SS, TT and FF,
 SPEF and the SDC of the modes ``func``, ``shift`` and ``scan_enable``. The ports, registers and transfer rules are specified in
 NTD interface, and the design in NTD specification.
 
-The block's current release is 1.2, commit be15c0f (NTD releases, section Release 1.2), signed off with SIGNOFF
-PASS on its run rel12 (Release 1.2 run). Commit 949fcc8, which repairs the gather for empty-mask waves and
-writes the SDC views with the constraints that sign-off times, is not signed off (NTD releases, section After
-release 1.2); its views are run rel13b's and its figures are in the record Runs rel13 and rel13b. Release 1.1.1
-(ee7c26b), release 1.1 (7057783) and release 1.0 (a8a5766) are kept. All of them have the same ports, pin map,
-outline, macros, clocks and port budgets; release 1.2 adds the sign-off mode ``scan_enable`` and 715 spare
-cells. Each measured figure below names the run that produced it and stands in a table of its section: run rel12
-is release 1.2's, run rel11c release 1.1's (Release 1.1 run, section Run rel11c) and run release release 1.0's
-(Release run). Sections Release 1.2 against release 1.1 and Release 1.1 against release 1.0 list the figures
-that changed. The runs are listed in Runs.
+The block's current release is 1.3, commit 192f245 (NTD releases, section Release 1.3), signed off with SIGNOFF
+PASS on its run rel14b (Runs rel14 and rel14b). It repairs the gather for empty-mask waves and writes the SDC
+views with the constraints that sign-off times; its views are run rel14b's. Release 1.2 (be15c0f), release 1.1.1
+(ee7c26b), release 1.1 (7057783) and release 1.0 (a8a5766) are kept, and commit 949fcc8 after release 1.2 is not
+signed off. All of them have the same ports, pin map, outline, macros, clocks and port budgets; release 1.2 adds
+the sign-off mode ``scan_enable`` and 715 spare cells. Each measured figure below names the run that produced it
+and stands in a table of its section: run rel14b is release 1.3's, run rel12 release 1.2's, run rel11c release
+1.1's (Release 1.1 run, section Run rel11c) and run release release 1.0's (Release run). Figures that name only
+rel12 were not measured again for release 1.3. Sections Release 1.3 against release 1.2, Release 1.2 against
+release 1.1 and Release 1.1 against release 1.0 list the figures that changed. The runs are listed in Runs.
 
 Outline
 -------
@@ -248,13 +248,15 @@ From release 1.2 the top of the tree is planned after the tree builder has made 
 delay buffers and every tree buffer whose only load is another buffer are taken out, and each clock gate and the
 root of the free-running register tree is hung on the trunk net that brings its registers nearest a common
 arrival at SS. Leaves more than 45 ps under the latest are then raised by buffers at the top of each subtree
-that is early. No register hangs on a net that also drives tree cells. Each SRAM clock pin is driven through
-one or two buffers of its own from a trunk tap, chosen and sized so that the pin leads the registers' mean by
+that is early. No register hangs on a net that also drives tree cells, and from release 1.3 a register more
+than 60 um from its leaf's driver keeps its place and is fed by a leaf buffer of its own beside it, a sibling of
+that driver. Each SRAM clock pin is driven through one or two buffers of its own from a trunk tap, chosen and sized so that the pin leads the registers' mean by
 about 60 to 72 ps at FF, inside the window of 50 to 105 ps that the macros' paths allow (NTD specification,
 section Clock tree). Hold into the macros is met without delay cells, and the read data leaving them keeps
 about 130 ps of hold margin, so it takes no hold buffer. On release 1.2's routed layout (run rel12) the leads
 are 55.7 to 89.6 ps at FF and the registers arrive at 299.7 ps mean at SS within a spread of 61.0 ps; release
-1.1's tree gave 447.6 ps mean. ``apb_clk`` has a small tree in the south-east.
+1.1's tree gave 447.6 ps mean. On release 1.3's (run rel14b) the leads are 62.6 to 97.9 ps at FF and the
+registers arrive at 314.3 ps mean at SS within a spread of 78.3 ps. ``apb_clk`` has a small tree in the south-east.
 
 .. list-table::
    :header-rows: 1
@@ -721,6 +723,58 @@ themselves.
 The power by class, measured the same way for each release (``make power_classes``), is in Release 1.2 run,
 section By class against rc1n, in Run rc1, section By class against release 1.1, and in
 Release 1.1 run, section Release 1.1 against release 1.0.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+Release 1.3 changes no pin, outline, macro, clock or port budget. An empty-mask wave takes no latent beat (NTD
+interface, Latent phase), the SDC views carry the driving cell and the reference registers that sign-off picks
+(section Reference of the port budgets), and the clock tree gives far registers leaf buffers of their own
+(section Clock tree). What the top level sees change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - release 1.2
+     - release 1.3
+     - Run
+   * - Power in the workload (estimate, with 12.4 mW stated for the SRAMs)
+     - 44.8 mW
+     - 44.7 mW
+     - rel12, rel14b
+   * - Mean clock arrival of ``core_clk`` at the registers, SS and FF
+     - 299.7 and 180.0 ps
+     - 314.3 and 186.1 ps
+     - rel12, rel14b
+   * - Port registers against the mean arrival, ``func`` (bar 44.45 ps)
+     - 26.5 ps at SS (result group)
+     - 42.9 ps at SS (pass-through, early), 42.1 ps at FF (latent, late)
+     - rel12, rel14b
+   * - SRAM clock pins ahead of the register mean, FF
+     - 55.7 to 89.6 ps
+     - 62.6 to 97.9 ps
+     - rel12, rel14b
+   * - Worst setup slack at SS, func
+     - +16.0 ps
+     - +19.8 ps
+     - rel12, rel14b
+   * - Worst hold slack at SS and FF
+     - +17.0 and +9.0 ps
+     - +13.0 and +6.2 ps
+     - rel12, rel14b
+   * - Placed cells
+     - 65,523 (715 spares among them)
+     - 65,424 (715 spares among them)
+     - rel12, rel14b
+   * - Static IR drop, bumps at 50 um
+     - 1.28%
+     - 1.46% (10.2 mV)
+     - rel12, rel14b
+
+A top level that balances its clock against the block's latency takes release 1.3's views, whose mean arrival
+is 14.6 ps later at SS than release 1.2's.
 
 Release 1.2 against release 1.1
 -------------------------------

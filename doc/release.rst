@@ -3,11 +3,12 @@ NTD releases
 
 A release is a commit from which a clean-checkout ``make signoff``, with ``build/`` linked to an empty folder
 and eight threads, ends SIGNOFF PASS, or SIGNOFF OPEN with every open item in the pending list and in its
-section below. Release 1.2 (commit be15c0f) is the current one, and commit 949fcc8 after it is not signed off
-(section After release 1.2); release 1.1.1 (ee7c26b), release 1.1 (7057783) and release 1.0 (a8a5766) are kept.
+section below. Release 1.3 (commit 192f245) is the current one; release 1.2 (be15c0f), release 1.1.1 (ee7c26b),
+release 1.1 (7057783) and release 1.0 (a8a5766) are kept, and commit 949fcc8 after release 1.2 is not signed off
+(section After release 1.2).
 To build one, check out its commit, link ``build/`` and run ``make signoff``::
 
-   git checkout be15c0f        # release 1.2; ee7c26b for 1.1.1, 7057783 for 1.1, a8a5766 for 1.0
+   git checkout 192f245        # release 1.3; be15c0f for 1.2, ee7c26b for 1.1.1, 7057783 for 1.1, a8a5766 for 1.0
    ln -s /var/cache/ntd-build build
    make signoff
 
@@ -535,3 +536,76 @@ Open
 ~~~~
 
 The items of the README's section Open, after release 1.2.
+
+Release 1.3
+-----------
+
+Release 1.3 of the NTD block is commit 192f245. It carries the empty-mask repair and the SDC views of section
+After release 1.2 in a signed-off layout. Its build is run rel14, ``make signoff`` in a clean clone of a983e53,
+``build/`` linked to an empty folder under /var/cache, eight threads, 179 minutes, moved to 547ac84 before its
+sign-off (that commit empties the pending list and changes no stage's input), and run rel14b, the same build
+restarted at the eco stage at 192f245, 71 minutes (``runs/rel14.rst``). Every stage's inputs in rel14b are
+192f245's by content.
+
+Sign-off
+~~~~~~~~
+
+Run rel14 ended SIGNOFF FAIL on the port registers' clock arrival alone: 45.2 ps at TT and 45.7 ps at FF from the
+mean, against 44.45, at the 24 registers of the leaf ``clkbuf_leaf_11_core_clk_regs``. ``make signoff`` of
+rel14b, with ``signoff/pending`` empty::
+
+   SIGNOFF PASS ntd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``signoff lock`` from the working checkout gave LOCK PASS. Every goal of ``signoff/ntd.toml`` passed: setup +19.8
+ps at SS (goal 10), hold +6.2 ps at FF and +13.0 ps at SS (goal 5), 44.68 mW (at most 45.1), 65,424 placed cells
+(at most 70,743), lines and branches 100%, mutants 93.3% and control mutants 100% with the access bench. The port
+registers lie 42.9, 38.4 and 42.1 ps from the mean at SS, TT and FF; the clock slew at TT is 50.3 ps and the worst
+data slew at SS 291.7 ps. Detailed route ended with no violation after seven passes (67 min), and the eco
+stage's last line equals sign-off's setup and hold within 0.05 ps. The clock report on the final database met
+every goal but one: 1,262 hold cells against 1,200; register insertion 314.3 ps mean and 78.3 ps spread at SS,
+SRAM leads 62.6 to 97.9 ps at FF, none on SRAM read data. The own checks passed, each with its failing twin:
+eight chains shift their full length, no control output is unknown after both resets, SLVT is 0.7% of the cells,
+the scan-inserted netlist fills 45.4% of the core, and the hand-off views read back in 11 checks. The bench's
+figures: a wave takes 3,168 cycles, the turnaround 5 cycles, the pass-through exactly 2.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/ntd.toml --release`` on rel14b's build, once::
+
+   SIGNOFF FAIL ntd (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
+The two failed items are goals, both counted at a release by the design's own bench alone::
+
+   fail mutants_percent: 86.667 (at least 90)
+   fail control_mutants_percent: 95 (at least 100)
+
+Every other check passed, ``mutants`` among them (the locked bars of 85% and 70%), and ``record`` passed 18 of
+18 against ``runs/signoff.csv`` as written by rel14b. The command set drawn mutant 18 aside by its rule (it
+changes only a RAM's idle pins) and redrew it. The survivors are release 1.2's: drawn mutants 8
+(``u_act0.we_q`` stuck at 1), 12 (``~req`` stuck at 1 in ``u_apb.start``), 16 (``u_gather.tile1_we`` stuck at
+1 at ``u_tile1``'s ``we_in``) and 29 (the reset value of ``u_seq.abort_seen_q`` inverted), and control mutant
+99 (``~request_slab_q`` stuck at 1 in ``u_seq.slab0_ce``). Their reasons stand in section Release 1.1.1,
+Mutants that the bench cannot catch, and design review V9, read on release 1.1's RTL and not repeated on 1.3's.
+The design, the draw and the goals of 90% and 100% stay as they are; the release bars stay failed on them.
+
+Contents
+~~~~~~~~
+
+- Against release 1.2, everything in section After release 1.2, Contents, except the eco stage's far-register
+  move.
+- Tree stage: each register more than 60 um from its leaf's driver is fed by a BUFx4 of its own beside it, a
+  sibling of that driver (``flow/clock_plan.tcl``); in rel14, ``u_gather.weight_slab`` (82.6 um) and
+  ``first_word_slab`` (97.5 um).
+- Eco stage: the far-register move of 949fcc8 is out of the build and kept as ``flow/eco_far_registers.tcl``; a
+  clock leaf whose registers arrive more than 40 ps after the mean at SS or FF on the routed parasitics is sized
+  up before the repairs (``clkbuf_leaf_11_core_clk_regs``, BUFx8 to BUFx16f); input port buffers on paths under
+  the aim are sized up, as at 949fcc8 (no change in rel14 and rel14b). After the release, 2f1cb98 takes that
+  sizing out of the build and keeps it as ``flow/eco_port_buffers.tcl``.
+- Documents: the interface's sentence on an absorbed surplus beat stands before its exception; the integration
+  notes' clock tree names the far registers' leaf buffers.
+
+Open
+~~~~
+
+The items of the README's section Open, release 1.3.

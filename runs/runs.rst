@@ -1026,6 +1026,28 @@ the worst hold slack, DRC the router's violations at the end of detailed routing
      - 0
      - 0
      - the eco stage sizes a port buffer and moves two far registers; failed on data slew at SS (377.7 ps against 320) at the moved registers' D pins; not signed off
+   * - rel14
+     - 12-24 01:38
+     - clean clone of a983e53, ``build/`` empty; sign-off at 547ac84
+     - 3
+     - sign-off: SIGNOFF FAIL, 28 passed
+     - +20.2 (sign-off, SS)
+     - 0
+     - +6.4 ps (FF)
+     - 0
+     - 0
+     - far registers on leaf buffers of their own in the tree stage; failed on the port registers' clock at TT and FF (45.2 and 45.7 ps against 44.45, ``clkbuf_leaf_11_core_clk_regs``); 7 route passes, 67 min
+   * - rel14b
+     - 12-24 02:49
+     - rel14's build at 192f245, from the eco stage
+     - 3
+     - sign-off: SIGNOFF PASS, 29 passed
+     - +19.8 (sign-off, SS)
+     - 0
+     - +6.2 ps (FF)
+     - 0
+     - 0
+     - release 1.3; the eco stage sizes the late leaf to BUFx16f (port registers 42.9 ps at SS, 42.1 at FF); 44.68 mW, 65,424 placed cells; clock report misses its hold-cell goal (1,262 against 1,200)
 
 Records
 -------
@@ -1088,6 +1110,9 @@ rel12-release       (``power_release12.txt``); ``signoff.csv`` (release 1.2's re
                     tree4 and tree8 in the README's section Open, release 1.2 and in commit bea80f3
 rel13, rel13b       ``rel13.rst``: the build with the empty-mask repair, the causes of rel13's two misses, the
                     eco stage's port buffers and far registers and rel13b's miss, the views' reference pins
-                    against sign-off's; ``rel13_reports.txt``; ``signoff.csv`` and ``layout.png`` (rel13b;
-                    release 1.2's are ``signoff_release12.csv`` and ``layout_release12.png``)
+                    against sign-off's; ``rel13_reports.txt``; rel13b's ``signoff.csv`` and ``layout.png`` are in
+                    the history at 994241e (release 1.2's are ``signoff_release12.csv`` and ``layout_release12.png``)
+rel14, rel14b       ``rel14.rst``: the build with far registers on leaf buffers of their own, rel14's port-register
+                    miss and its cause, the eco stage's late-leaf sizing and rel14b's verdict (release 1.3);
+                    ``rel14_reports.txt``; ``signoff.csv`` and ``layout.png`` (rel14b)
 =================== ==========================================================================================
