@@ -137,6 +137,6 @@ Not run
 - The eco stage at 2f1cb98, which takes the port-buffer step out of the build. A run of it on a copy of rel14's
   routed database (02:58) wrote the same ``routed``, ``late leaf`` and ``repaired`` lines as rel14b's, less the
   port-buffer line, and stopped at 03:06 in its detailed route's first pass with no message in its log; the
-  cause was not found.
+  cause was not found. A second run from 03:48 was stopped at 04:18, still in its detailed route, unfinished.
 - A full build of 192f245 from an empty folder. rel14's stages up to detailed route have 192f245's inputs by
   content, so such a build repeats them at eight threads as rel14's synthesis and placement repeated rel13's.

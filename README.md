@@ -258,7 +258,8 @@ Open, release 1.3 (run rel14b at 192f245):
   sizing them where placement makes them was not tried.
 - The eco stage at 2f1cb98, without the port-buffer step, has not run to the end. Its run on a copy of rel14's
   routed database stopped in its detailed route with no message in its log (cause not found), and its repair
-  lines up to then equalled rel14b's. By the step's own report line in rel14b it changed no cell there, so the
+  lines up to then equalled rel14b's; a second run was stopped unfinished, in its detailed route, to land the
+  release. By the step's own report line in rel14b it changed no cell there, so the
   stage should write rel14b's database; that is not shown. A `make signoff` after 2f1cb98 reruns the eco stage.
 - No full build of 192f245 from an empty folder ran: rel14's stages up to detailed route, built at a983e53,
   have its inputs by content.
