@@ -62,7 +62,7 @@ scan_shift_fails: $(CHECK_NETLIST) $(CHECK_CELLS)
 	  grep -q "^failure: chain 5 gave [1-9]" $(OWN_CHECK_DIR)/scan_shift_broken.rpt || \
 	  { cat $(OWN_CHECK_DIR)/scan_shift_broken/check.log; echo "scan_shift.py failed on the broken netlist for another reason"; exit 1; }
 	@grep "^failure: chain [25]" $(OWN_CHECK_DIR)/scan_shift_broken.rpt
-	@echo "scan_shift_fails: the broken netlist failed in the trace (chain 2) and in the shift (chain 5)"
+	@echo "scan_shift_fails: scan_shift.py rejected the broken netlist in the trace (chain 2) and in the shift (chain 5), as it must"
 
 # four-state simulation of the RTL after both resets
 xprop:
@@ -82,7 +82,7 @@ xprop_fails:
 	@grep -q "^FAIL xprop: apb_pslverr is X or Z" $(OWN_CHECK_DIR)/xprop_broken.rpt || \
 	  { cat $(OWN_CHECK_DIR)/xprop_broken/check.log; echo "xprop.py failed on the broken RTL for another reason"; exit 1; }
 	@tail -n 1 $(OWN_CHECK_DIR)/xprop_broken.rpt
-	@echo "xprop_fails: the RTL with an unreset apb_pslverr failed"
+	@echo "xprop_fails: xprop.py rejected the RTL with an unreset apb_pslverr, as it must"
 
 # the current RTL and the release's side by side under the bench, every output compared at every clock edge
 outputs_equal:
@@ -104,7 +104,7 @@ outputs_equal_fails:
 	  grep -q "^| test=.* | pass | differ |" $(OWN_CHECK_DIR)/outputs_equal_broken.rpt || \
 	  { cat $(OWN_CHECK_DIR)/outputs_equal_broken/check.log; echo "outputs_equal.py failed on the broken RTL for another reason"; exit 1; }
 	@tail -n 1 $(OWN_CHECK_DIR)/outputs_equal_broken.rpt
-	@echo "outputs_equal_fails: the RTL with res_data[0] inverted after a transfer failed"
+	@echo "outputs_equal_fails: outputs_equal.py rejected the RTL with res_data[0] inverted after a transfer, as it must"
 
 # k-induction over the sequencer and the gather that no gather start finds a
 # second queued wave
@@ -134,7 +134,7 @@ prove_seq_fails:
 	  { tail -n 20 $(PROVE_SEQ_DIR)_broken/prove.log; echo "prove_seq failed on the broken RTL for another reason"; exit 1; }
 	@grep -E "summary: +failed assertion" $(PROVE_SEQ_DIR)_broken/prove.log
 	@grep "failed assertion ntd_seq_cone.start_alone" $(PROVE_SEQ_DIR)_broken/reach.log
-	@echo "prove_seq_fails: the RTL with a gather start held back by an accepted command failed"
+	@echo "prove_seq_fails: the proof rejected the RTL with a gather start held back by an accepted command, as it must"
 
 # SLVT share of the standard cells
 vt_share:
@@ -154,7 +154,7 @@ vt_share_fails:
 	@grep -q "^FAIL vt_share: SLVT is" $(OWN_CHECK_DIR)/vt_share_broken.rpt || \
 	  { cat $(OWN_CHECK_DIR)/vt_share_broken.log; echo "vt_share.py failed on the broken database for another reason"; exit 1; }
 	@tail -n 1 $(OWN_CHECK_DIR)/vt_share_broken.rpt
-	@echo "vt_share_fails: the database at 40% SLVT failed"
+	@echo "vt_share_fails: vt_share.py rejected the database at 40% SLVT, as it must"
 
 # core utilization against the floorplan's target
 utilization:
@@ -174,7 +174,7 @@ utilization_fails:
 	@grep -q "^FAIL utilization:" $(OWN_CHECK_DIR)/utilization_broken.rpt || \
 	  { cat $(OWN_CHECK_DIR)/utilization_broken.log; echo "utilization.py failed on the broken database for another reason"; exit 1; }
 	@tail -n 1 $(OWN_CHECK_DIR)/utilization_broken.rpt
-	@echo "utilization_fails: the database with a narrower core failed"
+	@echo "utilization_fails: utilization.py rejected the database with a narrower core, as it must"
 
 # hand-off views read back: the abstract and netlist into OpenROAD, each
 # timing model into OpenSTA as a black box under the functional constraints
@@ -201,7 +201,7 @@ views_check_fails:
 	  grep -q "^FAIL ports: .*ntd_ss.lib has .*lacks apb_pslverr" $(OWN_CHECK_DIR)/views_broken/views_check.rpt || \
 	  { cat $(OWN_CHECK_DIR)/views_check_broken.log; echo "views_check.py failed on the broken views for another reason"; exit 1; }
 	@grep "^FAIL" $(OWN_CHECK_DIR)/views_broken/views_check.rpt
-	@echo "views_check_fails: the views without VDD in the abstract and apb_pslverr in the slow model failed"
+	@echo "views_check_fails: views_check.py rejected the views without VDD in the abstract and apb_pslverr in the slow model, as it must"
 
 # every check and its twin, one after the other, with one line each
 own_checks:
@@ -212,6 +212,7 @@ own_checks:
 	  if $(MAKE) --no-print-directory $$target > $(OWN_CHECK_DIR)/$$target.log 2>&1; then verdict=passed; \
 	  else verdict=failed; failed=$$((failed + 1)); fi; \
 	  line=$$(grep -E "^(PASS|FAIL) |^[a-z_]+_fails: " $(OWN_CHECK_DIR)/$$target.log | tail -n 1); \
+	  line=$${line#$$target: }; \
 	  echo "own_checks: $$target $$verdict in $$(( $$(date +%s) - start )) s: $${line:-$$(tail -n 1 $(OWN_CHECK_DIR)/$$target.log)}"; \
 	done; \
 	test $$failed -eq 0 || { echo "own_checks: $$failed failed, logs in $(OWN_CHECK_DIR)"; exit 1; }

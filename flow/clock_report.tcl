@@ -248,5 +248,5 @@ foreach {name value sense limit} $goals {
 }
 close $stream
 if {$missed} {
-  error "clock_report: $missed clock goals missed, see $::env(REPORTS)/clock.rpt"
+  error "clock_report: $missed of [expr {[llength $goals] / 4}] clock goals missed, see $::env(REPORTS)/clock.rpt"
 }

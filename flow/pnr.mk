@@ -30,8 +30,9 @@ export PYTHONPATH = flow
 OPENROAD_TCL = openroad -no_splash -exit
 OPENROAD_PYTHON = openroad -python -exit
 
-# a tool run with its log, whose end is shown when it fails
-run = $(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed, see $(2)"; exit 1; }
+# a tool run with its log: the command and its log are shown, and the end of
+# the log with a line saying that it failed only when it fails
+run = @echo 'run: $(1) > $(2)'; $(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed, see $(2)"; exit 1; }
 
 .PHONY: floorplan pdn swap place cts grt drt eco final gds picture ir check_floorplan check_floorplan_fails early_place
 
@@ -192,23 +193,35 @@ $(FINAL_DIR)/ntd.gds: $(FINAL_DIR)/ntd.odb flow/gds.py
 	@tail -n 1 $(FINAL_DIR)/gds.log
 
 # clock arrival at port registers and SRAMs on the final layout
+# The report is written whether or not its goals are met, and kept: the
+# step prints it, then fails when a goal is missed. Its target is a mark
+# that exists only after a report with every goal met, so that the step
+# fails again on each make until the goals are met.
 .PHONY: clock_report
-clock_report: $(FINAL_DIR)/reports/clock.rpt
+clock_report: $(FINAL_DIR)/reports/clock.met
 
 $(BUILD)/clock_report.inputs: FORCE $(FINAL_DIR)/ntd.odb
 	@$(PYTHON) flow/stamp.py $@ $(FINAL_DIR)/ntd.odb $(FINAL_DIR)/ntd.spef $(PNR_SDC_FILES) flow/corners.tcl flow/clock_tree.tcl flow/clock_report.tcl \
 	  -- $(PNR_SETTINGS)
 
-$(FINAL_DIR)/reports/clock.rpt: $(BUILD)/clock_report.inputs
-	$(call run,SOURCE=$(FINAL_DIR)/ntd.odb SPEF=$(FINAL_DIR)/ntd.spef REPORTS=$(FINAL_DIR)/reports $(OPENROAD_TCL) flow/clock_report.tcl,$(FINAL_DIR)/clock_report.log)
-	@cat $@
+# clock_report_run(SOURCE, SPEF, REPORTS, LOG, LINES): the report, then its
+# lines that match LINES (every line with .), then the end of the log and a
+# failure when the script failed
+clock_report_run = @rm -f $(3)/clock.rpt; echo 'run: SOURCE=$(1) SPEF=$(2) REPORTS=$(3) $(OPENROAD_TCL) flow/clock_report.tcl > $(4)'; \
+	SOURCE=$(1) SPEF=$(2) REPORTS=$(3) $(OPENROAD_TCL) flow/clock_report.tcl > $(4) 2>&1; status=$$?; \
+	if test -f $(3)/clock.rpt; then grep "$(5)" $(3)/clock.rpt; fi; \
+	test $$status -eq 0 || { tail -n 3 $(4); echo "clock_report failed, see $(4) and $(3)/clock.rpt"; exit 1; }
+
+$(FINAL_DIR)/reports/clock.met: $(BUILD)/clock_report.inputs
+	@mkdir -p $(@D)
+	$(call clock_report_run,$(FINAL_DIR)/ntd.odb,$(FINAL_DIR)/ntd.spef,$(@D),$(FINAL_DIR)/clock_report.log,.)
+	@touch $@
 
 # the same report on the tree stage's database, on estimated parasitics
 .PHONY: clock_report_cts clock_report_fails
 clock_report_cts: $(CTS_DIR)/ntd.odb
 	@mkdir -p $(CTS_DIR)/report
-	$(call run,SOURCE=$(CTS_DIR)/ntd.odb SPEF= REPORTS=$(CTS_DIR)/report $(OPENROAD_TCL) flow/clock_report.tcl,$(CTS_DIR)/report/clock_report.log)
-	@grep "^goal" $(CTS_DIR)/report/clock.rpt
+	$(call clock_report_run,$(CTS_DIR)/ntd.odb,,$(CTS_DIR)/report,$(CTS_DIR)/report/clock_report.log,^goal)
 
 # hold endpoints of the tree stage by class before its hold repair, and the
 # hold cells that the repair took for each class (flow/hold_classes.tcl)
@@ -237,6 +250,7 @@ clock_report_fails: $(CTS_DIR)/ntd.odb
 	  echo "clock_report.tcl passed a broken tree"; exit 1; \
 	fi
 	@grep "MISSED" $(CTS_DIR)/broken/clock.rpt
+	@echo "clock_report_fails: clock_report.tcl rejected the tree with an SRAM clock buffer on a leaf net, as it must"
 
 # hand-off views: layout, abstract, netlist, parasitics, constraints by mode
 # and a timing model for each corner
@@ -330,6 +344,7 @@ check_floorplan_fails: $(PLACE_DIR)/ntd.odb
 	  grep -q "^FAIL spare cells" $(CHECK_DIR)/broken.log || \
 	  { cat $(CHECK_DIR)/broken.log; echo "check_floorplan.py failed on the broken floorplan for another reason"; exit 1; }
 	@grep "^FAIL" $(CHECK_DIR)/broken.log
+	@echo "check_floorplan_fails: check_floorplan.py rejected the broken floorplan on each of its five faults, as it must"
 
 early_place: $(PLACE_DIR)/ntd.odb
 	signoff run signoff/ntd.toml --early $< --out build/signoff/early_place
@@ -361,6 +376,7 @@ flow_checks_fails: $(PLACE_DIR)/ntd.odb
 	    { cat $(CHECK_DIR)/broken/flow_checks.log; echo "flow_checks.tcl did not fail $$rule on the broken layout"; exit 1; }; \
 	done
 	@grep "^FAIL" $(CHECK_DIR)/broken/flow_checks.log
+	@echo "flow_checks_fails: flow_checks.tcl rejected the broken layout on each of its four faults, as it must"
 
 # error of the global route's estimate against the final layout's extracted
 # parasitics: hold slack by endpoint and slew by pin, at SS and FF
