@@ -113,10 +113,14 @@ puts "clock_plan: $rehung registers moved from [llength $mixed_nets] nets above 
 # it, and read 73.6 ps of clock slew at TT against sign-off's 60; no other
 # leaf of that clock lay nearer. Every register more than plan_far um from its
 # leaf's driver is taken off that leaf. The far registers of one leaf that lie
-# within plan_far_group um of the first of them share a BUFx4 at their mean
-# location, fed from the net that feeds their old leaf, so that they stay at
-# the leaf's depth. Their data wires do not change, and the repairs that
-# follow see the new clock wires.
+# within plan_far_group um of the first of them share a BUFx4, fed from the
+# net that feeds their old leaf, so that they stay at the leaf's depth. The
+# buffer stands beside the old leaf's driver and drives the long wire to its
+# registers itself: standing by the registers, it would hang that wire on the
+# feeding net and make every leaf of that net later (by about 15 ps on the
+# weight gate's branch, whose paths from first_word then take more hold
+# cells). Their data wires do not change, and the repairs that follow see the
+# new clock wires.
 set plan_far 60.0
 set plan_far_group 40.0
 set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -159,19 +163,16 @@ foreach net [$block getNets] {
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $leaf
-    set xs {}
-    set ys {}
     foreach entry $group {
       lassign $entry iterm sx sy distance
       $iterm disconnect
       $iterm connect $leaf
-      lappend xs $sx
-      lappend ys $sy
       incr far_registers
       puts [format "clock_plan: far register %s, %.1f um from %s, on %s" \
         [[$iterm getInst] getName] $distance [$driver getName] $name]
     }
-    $buffer setLocation [ord::microns_to_dbu [tree_mean $xs]] [ord::microns_to_dbu [tree_mean $ys]]
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     incr far_buffers
   }
