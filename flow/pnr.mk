@@ -344,7 +344,7 @@ check_floorplan_fails: $(PLACE_DIR)/ntd.odb
 	  grep -q "^FAIL spare cells" $(CHECK_DIR)/broken.log || \
 	  { cat $(CHECK_DIR)/broken.log; echo "check_floorplan.py failed on the broken floorplan for another reason"; exit 1; }
 	@grep "^FAIL" $(CHECK_DIR)/broken.log
-	@echo "check_floorplan_fails: check_floorplan.py rejected the broken floorplan on each of its five faults, as it must"
+	@echo "check_floorplan_fails: check_floorplan.py rejected the broken floorplan on each of the five faults put into it, as it must"
 
 early_place: $(PLACE_DIR)/ntd.odb
 	signoff run signoff/ntd.toml --early $< --out build/signoff/early_place
@@ -376,7 +376,7 @@ flow_checks_fails: $(PLACE_DIR)/ntd.odb
 	    { cat $(CHECK_DIR)/broken/flow_checks.log; echo "flow_checks.tcl did not fail $$rule on the broken layout"; exit 1; }; \
 	done
 	@grep "^FAIL" $(CHECK_DIR)/broken/flow_checks.log
-	@echo "flow_checks_fails: flow_checks.tcl rejected the broken layout on each of its four faults, as it must"
+	@echo "flow_checks_fails: flow_checks.tcl rejected the broken layout on each of the four faults put into it, as it must"
 
 # error of the global route's estimate against the final layout's extracted
 # parasitics: hold slack by endpoint and slew by pin, at SS and FF
