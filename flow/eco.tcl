@@ -70,6 +70,82 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# clock pins over the slew aim
+# Sign-off bars clock slew over 60 ps at any register pin at TT. The stage
+# loads SS and FF, and SS reads the higher slew, so the aim is that bar at
+# SS. The tree stage's leaf buffer of a far register stands beside the old
+# leaf's driver and drives the long wire to the register alone
+# (flow/clock_plan.tcl); at the end of that wire the register's clock pin
+# reads over the bar. A register pin over the aim that lies more than
+# repeater_group um from its net's driver is at the end of such a wire (the
+# tree's clusters span at most 40 um). Those pins of one clock net that lie
+# within repeater_group um of the first of them take a BUFx4 at their mean
+# location, fed from that net, before the repairs, which then see the new
+# clock nets. A pin of an SRAM is left to the SRAM clock buffers.
+set clock_slew_aim 60.0
+set repeater_group 40.0
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$slew <= $clock_slew_aim || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL" ||
+      [[$iterm getNet] getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [iterm_location $iterm] x y
+  lassign [iterm_location [[$iterm getNet] getFirstOutput]] dx dy
+  if {abs($x - $dx) + abs($y - $dy) > [ord::microns_to_dbu $repeater_group]} {
+    dict lappend slow_pins [[$iterm getNet] getName] [list $iterm $slew]
+  }
+}
+set repeaters 0
+dict for {net_name entries} $slow_pins {
+  set net [$block findNet $net_name]
+  while {[llength $entries]} {
+    lassign [iterm_location [lindex $entries 0 0]] fx fy
+    set group {}
+    set rest {}
+    foreach entry $entries {
+      lassign [iterm_location [lindex $entry 0]] x y
+      if {abs($x - $fx) + abs($y - $fy) <= [ord::microns_to_dbu $repeater_group]} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set entries $rest
+    set buffer [odb::dbInst_create $block $repeater_master "clkbuf_rep_${repeaters}_$net_name"]
+    set out [odb::dbNet_create $block "clknet_rep_${repeaters}_$net_name"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    set sx 0
+    set sy 0
+    set worst 0.0
+    foreach entry $group {
+      lassign $entry iterm slew
+      lassign [iterm_location $iterm] x y
+      incr sx $x
+      incr sy $y
+      set worst [expr {max($worst, $slew)}]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set stream [open $reports/eco.rpt a]
+    puts $stream [format "clock repeater %s on %s: register clock pins %d, worst clock slew %.1f ps at SS before" \
+      [$buffer getName] $net_name [llength $group] $worst]
+    close $stream
+    incr repeaters
+  }
+}
+
 # late clock leaves
 # Sign-off holds each port register's clock arrival within 44.45 ps (5% of
 # the period) of the mean over core_clk's registers, at SS, TT and FF, and
