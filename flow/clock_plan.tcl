@@ -116,11 +116,11 @@ puts "clock_plan: $rehung registers moved from [llength $mixed_nets] nets above 
 # within plan_far_group um of the first of them share a BUFx4, fed from the
 # net that feeds their old leaf, so that they stay at the leaf's depth. The
 # buffer stands beside the old leaf's driver and drives the long wire to its
-# registers itself: standing by the registers, it would hang that wire on the
-# feeding net and make every leaf of that net later (by about 15 ps on the
-# weight gate's branch, whose paths from first_word then take more hold
-# cells). Their data wires do not change, and the repairs that follow see the
-# new clock wires.
+# registers itself, so that the feeding net, which the old leaf's siblings
+# share, carries no long wire into the balancing that follows. The end of
+# that wire reads more clock slew than sign-off allows; the eco stage hangs
+# such a pin on a repeater beside it (flow/eco.tcl). Their data wires do not
+# change, and the repairs that follow see the new clock wires.
 set plan_far 60.0
 set plan_far_group 40.0
 set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
