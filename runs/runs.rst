@@ -1048,6 +1048,28 @@ the worst hold slack, DRC the router's violations at the end of detailed routing
      - 0
      - 0
      - release 1.3; the eco stage sizes the late leaf to BUFx16f (port registers 42.9 ps at SS, 42.1 at FF); 44.68 mW, 65,424 placed cells; clock report misses its hold-cell goal (1,262 against 1,200)
+   * - rel15
+     - 12-25 05:42
+     - clean clone of 6aaf6a4, ``build/`` empty
+     - 3
+     - global route (stopped in detailed route)
+     - +15.1
+     - 0
+     - +10.1 ps (FF)
+     - 0
+     - not routed
+     - the tip's tree: 1,173 hold cells at the tree stage, 1,214 at global route, 99 of them into ``u_array.weight_word_q``
+   * - rel15b
+     - 12-25 09:44
+     - rel15's placement; tree stage and global route at 1a5c4aa, detailed route, and sign-off at c63f356
+     - 3
+     - sign-off: SIGNOFF PASS, 29 passed
+     - +24.4 (sign-off, SS)
+     - 0
+     - +9.2 ps (FF)
+     - 0
+     - 0
+     - far-register buffers beside the old leaf's driver: 1,108 hold cells at the tree stage, 1,149 at global route, 1,168 final; eco-stage clock repeaters on three leaves; 44.67 mW, 65,339 placed cells; clock report misses two goals from the repeaters (insertion spread 106.8 ps against 95, 20 registers on an upper net)
 
 Records
 -------
@@ -1114,5 +1136,8 @@ rel13, rel13b       ``rel13.rst``: the build with the empty-mask repair, the cau
                     the history at 994241e (release 1.2's are ``signoff_release12.csv`` and ``layout_release12.png``)
 rel14, rel14b       ``rel14.rst``: the build with far registers on leaf buffers of their own, rel14's port-register
                     miss and its cause, the eco stage's late-leaf sizing and rel14b's verdict (release 1.3);
-                    ``rel14_reports.txt``; ``signoff.csv`` and ``layout.png`` (rel14b)
+                    ``rel14_reports.txt``; ``signoff_release13.csv`` and ``layout_release13.png`` (rel14b)
+rel15, rel15b       ``rel15.rst``: the tip's hold cells by the registers they feed, the far-register buffer beside
+                    the old leaf's driver, the eco stage's clock repeaters and rel15b's verdict;
+                    ``rel15_reports.txt``; ``signoff.csv`` and ``layout.png`` (rel15b)
 =================== ==========================================================================================

@@ -8,9 +8,42 @@ the result port. Tile, activation and weight buffers are ping-ponged in six SRAM
 gather and weights are hidden behind the current wave's compute. The block also carries the load/store unit's
 272-bit shared-memory return bus from its west edge to its east edge through two register ranks.
 
-![Routed block of run rel14b (release 1.3, commit 192f245), cell density in 2 um squares without fill, macros in blue, halos in pink, pins in red](runs/layout.png)
+![Routed block of run rel15b (main after release 1.3, the flow of commit c63f356), cell density in 2 um squares without fill, macros in blue, halos in pink, pins in red](runs/layout.png)
 
-Release 1.2's picture is `runs/layout_release12.png`.
+Release 1.3's picture is `runs/layout_release13.png`, release 1.2's `runs/layout_release12.png`.
+
+**main after release 1.3: run rel15b.** The layout of `main` is run rel15b (`runs/rel15.rst`): the tip's
+synthesis, floorplan, power grid, scan swap and placement from a `make drt` in a clean clone with `build/` linked
+to an empty folder under /var/cache (run rel15, 6aaf6a4), then the tree stage and global route at 1a5c4aa,
+detailed route, and `make signoff` at c63f356, eight threads. The later commits change documents, records, a new
+report script and comments in `flow/clock_plan.tcl`, an input of the tree stage, whose code is unchanged; so a
+`make signoff` at the tip rebuilds from the tree stage, and that rebuild has not run. rel15b ended
+
+    SIGNOFF PASS ntd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with an empty pending list and every goal of `signoff/ntd.toml` met: setup +24.4 ps at SS, hold +9.2 ps at FF
+and +15.2 ps at SS, 44.67 mW, 65,339 placed cells, lines and branches 100%, mutants 93.3% and control mutants
+100% with the access bench, clock slew 44.2 ps at TT, port registers within 39.1 ps of the mean (bar 44.45),
+static IR drop 1.47% (10.3 mV), detailed route clean in eight passes. The clock report's hold-cell goal is met,
+1,168 against 1,200 (release 1.3: 1,262), but the report misses two other goals, both from the eco stage's new
+clock repeaters, so **`make signoff` still exits with an error after the verdict**: the register insertion
+spread at SS is 106.8 ps against 95 (284.5 to 391.3 ps; release 1.3: 78.3), and `clknet_leaf_9_u_gather.slot_clk`
+drives 20 registers beside a tree cell, the repeater that took four of its registers (goal 0). Section Open,
+main after release 1.3, says what is left.
+
+Changes to the flow after release 1.3, with what they gave:
+
+- Tree stage (1a5c4aa): the BUFx4 that takes a register more than 60 um from its leaf's driver stands beside
+  that driver and drives the long wire itself, so the net feeding the old leaf carries no long wire into the
+  balancing. Hold cells at global route fell from 1,214 (rel15, the tip's tree) to 1,149, those into
+  `u_array.weight_word_q` from 99 to 34; the final count is 1,168 (release 1.3: 1,262).
+- Eco stage (c63f356): a register clock pin over 60 ps of slew at SS on the routed parasitics that lies more than
+  40 um from its net's driver hangs on a BUFx4 repeater beside it, before the repairs. The far registers' pins
+  read 82.0 and 62.1 ps at SS without it; in rel15b it also caught four registers of a `slot_clk` leaf (63.7 ps).
+- Eco stage (2f1cb98): the input port-buffer step is out of the build, kept as `flow/eco_port_buffers.tcl`.
+- Make: each tool run prints one line, `run: COMMAND > LOG`, and only a failing run prints `failed, see LOG`;
+  the clock report is printed and kept when a goal is missed, and its step fails on every make until the goals
+  are met; the checks' twins end on a line saying that the check rejected its broken copy.
 
 **Release 1.3 is made, at commit 192f245.** It carries the gather repair so that a wave whose mask is zero
 takes no latent beat: in release 1.2 such a wave without a weight phase popped a beat that stood at the lane
@@ -49,15 +82,16 @@ rel14 and rel14b: the only buffer under its aim was already the largest of its l
 release, takes it out of the build and keeps it as `flow/eco_port_buffers.tcl`, sourced by no stage. No eco stage has
 run at 2f1cb98 to the end (section Open, release 1.3).
 
-| Figure (sign-off) | Release 1.3 (rel14b, 192f245) | Release 1.2 (rel12, be15c0f) |
-|---|---|---|
-| Verdict | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
-| Setup at SS, hold at FF and SS | +19.8, +6.2, +13.0 ps | +16.0, +9.0, +17.0 ps |
-| Clock slew at TT, data slew at SS | 50.3 ps, 291.7 ps | 50.4 ps, 301.6 ps |
-| Port registers from the mean, `func`, worst corner | 42.9 ps at SS (bar 44.45) | 26.5 ps |
-| Power, placed cells, synthesised cells | 44.68 mW, 65,424, 56,337 | 44.77 mW, 65,523, 56,357 |
-| Mutants with the access bench, lines, branches | 93.3%, 100%, 100% | 90.0%, 100%, 100% |
-| Static IR drop, hold cells (goal 1,200) | 1.46% (10.2 mV), 1,262 | 1.28%, 1,184 |
+| Figure (sign-off) | main (rel15b, flow of c63f356) | Release 1.3 (rel14b, 192f245) | Release 1.2 (rel12, be15c0f) |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+| Setup at SS, hold at FF and SS | +24.4, +9.2, +15.2 ps | +19.8, +6.2, +13.0 ps | +16.0, +9.0, +17.0 ps |
+| Clock slew at TT, data slew at SS | 44.2 ps, 293.8 ps | 50.3 ps, 291.7 ps | 50.4 ps, 301.6 ps |
+| Port registers from the mean, `func`, worst corner | 39.1 ps at FF (bar 44.45) | 42.9 ps at SS (bar 44.45) | 26.5 ps |
+| Power, placed cells, synthesised cells | 44.67 mW, 65,339, 56,337 | 44.68 mW, 65,424, 56,337 | 44.77 mW, 65,523, 56,357 |
+| Mutants with the access bench, lines, branches | 93.3%, 100%, 100% | 93.3%, 100%, 100% | 90.0%, 100%, 100% |
+| Static IR drop, hold cells (goal 1,200) | 1.47% (10.3 mV), 1,168 | 1.46% (10.2 mV), 1,262 | 1.28%, 1,184 |
+| Clock report goals missed | 2 of 8: spread 106.8 ps (95), 20 registers on an upper net (0) | 1 of 8: hold cells | none |
 
 **Release 1.2 was made at commit be15c0f.** Run rel12, a `make signoff` at eight threads in a clean clone of
 that commit with `build/` linked to an empty folder under /var/cache (193 min), ended
@@ -226,6 +260,41 @@ rel13's clock slew at TT, mended in the tree stage by a leaf buffer for every re
 leaf's driver, with no data net stretched after a repair (rel13b's data slew miss); rel13's setup goal, met with
 the eco stage's port-buffer sizing; rel14's port-register miss, mended by the eco stage's sizing of a late leaf.
 
+Closed after release 1.3 (runs rel15 and rel15b; `runs/rel15.rst`): the clock report's hold-cell goal, 1,168
+against 1,200, with the far-register leaf buffers beside their old leaf's driver and the far registers' clock
+slew kept under sign-off's bar by the eco stage's repeaters; the clock report kept and printed when a goal is
+missed, with a step that fails on every make until the goals are met; make's output without the failure branch
+of passing runs, and twins that end on what their check rejected; the eco stage without the port-buffer step
+run to the end.
+
+Open, main after release 1.3 (run rel15b):
+
+- The clock report misses two goals, so `make signoff` exits with an error after the SIGNOFF PASS verdict. Both
+  come from the eco stage's clock repeaters (c63f356). The register insertion spread at SS is 106.8 ps against
+  95 (284.5 to 391.3 ps); which register arrives at 391.3 ps was not read, and the repeaters' six registers lie
+  49 to 52.5 ps after the mean at their worse corner. `clknet_leaf_9_u_gather.slot_clk` drives 20 registers and
+  the repeater that took its four registers more than 40 um from its driver (goal: no register on a net above
+  the leaves); the step should take a whole leaf or none, or the tree stage should keep its clusters within 40
+  um. Mending either needs the eco stage and sign-off run again (about 1.5 hours), which did not fit here.
+- No release is made of it: the release bars (`signoff run --release`) were not run on rel15b, and the
+  integration notes and hand-off tables still describe release 1.3.
+- A `make signoff` at the tip rebuilds from the tree stage (comments of `flow/clock_plan.tcl` changed after
+  the run); that rebuild, and a full build of any commit after 6aaf6a4 from an empty folder, have not run.
+- The far registers' clock slew is mended in the eco stage, by repeaters on the routed layout, not where the
+  tree is built. The tree stage leaves their pins at the end of an 80 to 110 um wire (82.0 and 62.1 ps at SS
+  routed, 93.7 and 75.5 ps on global route's estimate); giving each far group a second buffer beside its
+  registers in the tree stage is the more general fix, and was not tried. The repeaters' six registers arrive 49
+  to 52.5 ps after the mean (none is a port register), and the late-leaf step reports them and leaves them.
+- Hold cells: 1,168 against the goal of 1,200. The largest groups after the latent entry registers' 512 (input
+  ports) are 163 into `u_gather.rotate_selects_q` from `slot_selects_q`, whose `rotate_clk` leaves arrive about
+  18 ps after the `slot_clk` ones at FF (the output of `clkbuf_leaf_23_u_gather.rotate_clk` comes 86.8 ps after
+  that of the buffer above it, whose net carries 41 fF; the tree stage's estimate), and 101 on shift steps into
+  `u_stage` quarter registers. Neither was mended.
+  Which of the tree differences moved the `weight_word_q` paths (first_word's root net load, its gate's tap, the
+  scan order) was not separated.
+- The eco stage's late-leaf sizing made `clkbuf_leaf_11_core_clk_regs` a BUFx12 (39.6 ps after the mean at its
+  worse corner); the port registers' distance from the mean at sign-off is 35.1, 37.6 and 39.1 ps at SS, TT and FF (`u_lat_in.g_lane[1].tail_tag_q[6]`, late).
+
 Open, release 1.3 (run rel14b at 192f245):
 
 - Hold cells: 1,262 against the clock report's goal of 1,200 (rel12 1,184, rel13 1,165), 1,214 of them before
@@ -256,11 +325,9 @@ Open, release 1.3 (run rel14b at 192f245):
   `input11988` (`lat_valid[0]`) a BUFx4, while rel14's sized the same buffer (BUFx4f after global route) to a
   BUFx12f. The eco stage's own step for them is out of the build after 2f1cb98 (`flow/eco_port_buffers.tcl`);
   sizing them where placement makes them was not tried.
-- The eco stage at 2f1cb98, without the port-buffer step, has not run to the end. Its run on a copy of rel14's
-  routed database stopped in its detailed route with no message in its log (cause not found), and its repair
-  lines up to then equalled rel14b's; a second run was stopped unfinished, in its detailed route, to land the
-  release. By the step's own report line in rel14b it changed no cell there, so the
-  stage should write rel14b's database; that is not shown. A `make signoff` after 2f1cb98 reruns the eco stage.
+- The eco stage at 2f1cb98, without the port-buffer step, never ran to the end on rel14's routed database: its
+  run on a copy stopped in its detailed route with no message in its log (cause not found), and a second was
+  stopped unfinished. The stage without that step ran to the end in rel15b, on another tree.
 - No full build of 192f245 from an empty folder ran: rel14's stages up to detailed route, built at a983e53,
   have its inputs by content.
 
@@ -386,9 +453,13 @@ It runs the reference model's tests, `signoff run signoff/ntd.toml --only lock,d
 `signoff run --early` on the placed database. It ends with a line `ci: N passed, N failed`. The goals are judged
 by the full run only, since the die-area goal needs the layout.
 
-`make` builds the routed GDS from a clean checkout. `make signoff` builds the GDS, the hand-off views, the clock
-report and the layout pictures, runs the command with `--record` (which rewrites `runs/signoff.csv`), then the
-own checks and the hand-off reports. Other targets: `make synth floorplan pdn swap place cts grt drt eco final
+`make` builds the routed GDS from a clean checkout. `make signoff` builds the GDS, the hand-off views and the
+layout pictures, runs the command with `--record` (which rewrites `runs/signoff.csv`), then the clock report, the
+own checks and the hand-off reports, each whatever the others gave, and exits with an error when any of the four
+failed. Each tool run prints one line, `run: COMMAND > LOG`; only a run that fails prints the end of its log and
+`failed, see LOG`. The clock report (`build/ntd/final/reports/clock.rpt`) is printed and kept whether or not its
+goals are met; a missed goal reads `MISSED` there, and the step then fails, on every make until it is met. Each
+own check's twin ends on a line saying that the check rejected its broken copy. Other targets: `make synth floorplan pdn swap place cts grt drt eco final
 gds`, `make views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, in `build/ntd/views`),
 `make views_check` (the views read back by the tools that consume them), `make power_classes` (the sign-off's
 power by class: tree buffers, dummy loads, clock gates, registers by unit and gated or not, logic, repair
@@ -398,7 +469,9 @@ four-state simulation, SLVT share, utilization and the views' read-back, each wi
 broken copy), `make bumps`, `make picture`, `make bench`. `ECO=0` on any of these takes the routed database to
 final without the eco stage, as run `closure` had to. `make correlation` compares the global route's estimate
 with the extracted final layout, endpoint by endpoint. `make hold_classes` classes the tree stage's hold
-endpoints and the cells its repair took (ports, functional, shift within and between leaves, gates, SRAMs);
+endpoints and the cells its repair took (ports, functional, shift within and between leaves, gates, SRAMs), and
+`flow/hold_endpoints.tcl` (`POST=<database>`, no make target) counts any database's hold cells by the registers
+that they feed;
 `make sram_paths` gives each SRAM's worst paths on the final layout and the clock lead that they allow. `make outputs_equal` simulates release 1.1's RTL (commit
 7057783, whose outputs equal release 1.0's) beside the current RTL under the bench's twelve runs and compares every output at every edge of both
 clocks, resets included, and `make outputs_equal_fails` shows it failing on a copy with one `res_data` bit
