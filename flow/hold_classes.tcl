@@ -220,43 +220,7 @@ while {[gets $stream line] >= 0} {
 close $stream
 read_db $::env(POST)
 set block [ord::get_db_block]
-# The walk passes buffers, hold cells and logic alike, up to the first
-# register, clock gate, SRAM or output port.
-proc downstream {net} {
-  set ::steps 0
-  set pins {}
-  set stack [list $net]
-  set seen {}
-  while {[llength $stack]} {
-    set current [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      set master [$inst getMaster]
-      if {![dict exists $seen $name] && ![$master isBlock] &&
-          ![regexp {^(SDFH|DFFH|DLL|DHL|ICG)} [$master getName]] && [incr ::steps] < 20000} {
-        dict set seen $name 1
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend stack [$out getNet]
-          }
-        }
-      } else {
-        lappend pins "[string map [list "\\\[" "\[" "\\\]" "\]"] $name]/[[$iterm getMTerm] getName]"
-      }
-    }
-    foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend pins [$bterm getName]
-      }
-    }
-  }
-  return $pins
-}
+source [file dirname [info script]]/hold_walk.tcl
 foreach class [concat $classes unclassed] {
   dict set cells $class 0
 }
@@ -275,7 +239,7 @@ foreach inst [$block getInsts] {
   }
   set votes {}
   if {$net ne ""} {
-    foreach pin [downstream $net] {
+    foreach pin [hold_downstream $net] {
       if {[dict exists $ends $pin]} {
         dict incr votes [dict get $ends $pin]
       }
@@ -284,7 +248,7 @@ foreach inst [$block getInsts] {
   if {[dict size $votes] == 0} {
     dict incr cells unclassed
     # by the pin that the cell's loads reach first
-    set first [lindex [downstream $net] 0]
+    set first [lindex [hold_downstream $net] 0]
     set kind [expr {[string first "/" $first] < 0 ? "port" : [lindex [split $first "/"] end]}]
     dict incr unclassed_pins $kind
   } else {

@@ -12,41 +12,7 @@
 read_db $::env(POST)
 set block [ord::get_db_block]
 
-proc downstream {net} {
-  set pins {}
-  set stack [list $net]
-  set seen {}
-  set steps 0
-  while {[llength $stack]} {
-    set current [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      set master [$inst getMaster]
-      if {![dict exists $seen $name] && ![$master isBlock] &&
-          ![regexp {^(SDFH|DFFH|DLL|DHL|ICG)} [$master getName]] && [incr steps] < 2000} {
-        dict set seen $name 1
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend stack [$out getNet]
-          }
-        }
-      } else {
-        lappend pins "$name/[[$iterm getMTerm] getName]"
-      }
-    }
-    foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend pins [$bterm getName]
-      }
-    }
-  }
-  return $pins
-}
+source [file dirname [info script]]/hold_walk.tcl
 
 set tally {}
 set total 0
@@ -61,7 +27,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set keys {}
-  foreach pin [downstream $net] {
+  foreach pin [hold_downstream $net] {
     regsub -all {\\?\[[0-9]+\\?\]} $pin {[]} key
     lappend keys $key
   }
